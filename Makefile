@@ -293,13 +293,45 @@ count: place-tile place-cgra
 	@DESIGN_DB=$(CGRA_BUILD)/placed.odb LEVEL=boiro_cgra \
 	  $(call layout_run,$(ROOT)/flow/scripts/count_instances.tcl) 2>/dev/null | tail -1
 
-# the README's layout picture, drawn from the top's placed DEF
+# the README's layout picture, drawn from the top's routed DEF
 ASAP7_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 PICTURE_LEFS = $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef \
-  $(foreach vt,L R SL,$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TILE_BUILD)/boiro_tile.lef
-picture: place-cgra
+  $(foreach vt,L R SL,$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TILE_BUILD)/final/boiro_tile.lef
+picture: final-cgra
 	LEFS='$(PICTURE_LEFS)' WIDTH=900 $(PYTHON_EXE) $(ROOT)/flow/scripts/picture.py \
-	  $(CGRA_BUILD)/placed.def $(ROOT)/doc/images/boiro_cgra_placed.png
+	  $(CGRA_BUILD)/final.def $(ROOT)/doc/images/boiro_cgra_routed.png
+
+# the whole sign-off: every level rebuilt to GDS, the sign-off command on
+# each, then the project's own checks, which also draw the IR maps
+.PHONY: signoff handoff
+signoff:
+	$(MAKE) --no-print-directory final-tile views-tile
+	signoff run signoff/boiro_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/boiro_tile_full
+	$(MAKE) --no-print-directory final-cgra
+	signoff run signoff/boiro_cgra.toml -j $(SIGNOFF_JOBS) --out build/signoff/boiro_cgra_full
+	$(MAKE) --no-print-directory own-checks
+
+# pin orders of both levels, kept in handoff/ for the integration
+.PHONY: pin-orders
+pin-orders:
+	python3 $(ROOT)/flow/scripts/pin_order.py $(TILE_BUILD)/final/6_final.def boiro_tile > $(ROOT)/handoff/boiro_tile.pins
+	python3 $(ROOT)/flow/scripts/pin_order.py $(CGRA_BUILD)/final.def boiro_cgra > $(ROOT)/handoff/boiro_cgra.pins
+
+# hand-off views of both levels, from the signed-off runs
+HANDOFF = $(BUILD)/handoff
+handoff:
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/boiro_tile $(HANDOFF)/boiro_cgra
+	cp $(TILE_BUILD)/final/6_final.gds $(HANDOFF)/boiro_tile/boiro_tile.gds
+	cp $(TILE_BUILD)/final/boiro_tile.lef $(TILE_BUILD)/final/boiro_tile_*.lib $(HANDOFF)/boiro_tile/
+	cp build/signoff/boiro_tile_full/layout/final.v $(HANDOFF)/boiro_tile/boiro_tile.v
+	cp build/signoff/boiro_tile_full/parasitics/*.spef $(HANDOFF)/boiro_tile/
+	cp $(ROOT)/constraints/boiro_tile.sdc $(ROOT)/constraints/boiro_tile_drive.sdc $(HANDOFF)/boiro_tile/
+	cp $(CGRA_BUILD)/boiro_cgra.gds $(HANDOFF)/boiro_cgra/boiro_cgra.gds
+	cp build/signoff/boiro_cgra_full/layout/final.v $(HANDOFF)/boiro_cgra/boiro_cgra.v
+	cp build/signoff/boiro_cgra_full/parasitics/*.spef $(HANDOFF)/boiro_cgra/
+	cp $(ROOT)/constraints/boiro_cgra.sdc $(ROOT)/constraints/boiro_cgra_drive.sdc $(HANDOFF)/boiro_cgra/
+	cp $(OWN_BUILD)/ir_maps/*.png $(ROOT)/handoff/*.pins $(HANDOFF)/
+	ls -R $(HANDOFF)
 
 # continuous integration: the bench and its mutants at both levels, the tile
 # through placement with its checks and equivalence, and the early sign-off
