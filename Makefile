@@ -3,6 +3,7 @@
 
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 include $(ROOT)/tools/tools.mk
 
 IF_CHANGED = $(ROOT)/flow/scripts/if_changed.sh
