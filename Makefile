@@ -302,6 +302,12 @@ picture: final-cgra
 	LEFS='$(PICTURE_LEFS)' WIDTH=900 $(PYTHON_EXE) $(ROOT)/flow/scripts/picture.py \
 	  $(CGRA_BUILD)/final.def $(ROOT)/doc/images/boiro_cgra_routed.png
 
+# the README's IR maps at 1.25 times the peak load, drawn by make ir-maps
+.PHONY: ir-images
+ir-images: ir-maps
+	cp $(BUILD)/own/ir_maps/VDD_drop.png $(ROOT)/doc/images/ir_drop_vdd.png
+	cp $(BUILD)/own/ir_maps/VSS_drop.png $(ROOT)/doc/images/ir_drop_vss.png
+
 # the whole sign-off: every level rebuilt to GDS, the sign-off command on
 # each, then the project's own checks, which also draw the IR maps
 .PHONY: signoff handoff

@@ -1,11 +1,11 @@
 Boiro-CGRA design review
 ========================
 
-The plan was reviewed before design work against the requirements alone, by reviewers
-who had no part in it. They worked concrete cases through it and reported the faults
-that they could show. A second review of the plan later added cases C1 to C3. The table
-keeps each finding, its severity, the fix or the reason for none, and the test or run
-that covers it. Bench runs are named by their plusargs.
+The plan's design review worked concrete cases through the plan against the
+requirements and reported the faults that they showed, as findings R1 to R7 and lesser
+findings. A second review of the plan added cases C1 to C3. The table keeps each
+finding, its severity, the fix or the reason for none, and the test or run that covers
+it. Bench runs are named by their plusargs, own checks by their make targets.
 
 Serious findings
 ----------------
@@ -28,16 +28,17 @@ Serious findings
      - The table includes derate in every row and gives the clock 125 ps, with 107 ps of
        margin. The tile's link port delays are derived from it (specification, section
        Link-hop timing).
-     - the tile's link port delays (547 ps in, 757 ps out); flat timing at SS on every
-       link comes with the first full pass
+     - the tile's link port delays (547 ps in, 757 ps out); ``make flat-timing`` at SS
+       and FF in both modes times all 32 link hops against the budget (worst setup
+       slack +320.9 ps)
    * - R2
      - No level owned hold on a hop. A 12 um centre-channel link has a minimum path of
        about 50 ps at FF against up to 100 ps of skew, the derate and 8 ps.
      - serious
      - The top closes hold on the link net in a channel against the tile's timing view.
        The tile sets a zero minimum input delay on its link inputs.
-     - the tile's zero minimum input delay; top hold at FF in both modes and flat timing
-       at FF come with the first full pass
+     - the tile's zero minimum input delay; the top sign-off's hold at FF in both modes
+       (+15.2 ps); ``make flat-timing`` at FF (worst link-hop hold slack +52.9 ps)
    * - R3
      - A core reset 1.4 ns after an acknowledge cleared the read data before ``clk_rp``
        sampled it. A register-port reset just after a request cleared the address and
@@ -65,9 +66,10 @@ Serious findings
      - serious
      - Every clock gate of a bank with a reset has the bank's enable ORed with the
        domain's reset.
-     - gate-level bench runs from three random starts and from all ones on the
-       synthesized netlist; the four-state simulation after reset comes with the first
-       full pass
+     - sign-off ``gatesim``: every bench run on the synthesized and the final netlists
+       from three random starts and from all ones; ``make four-state`` on the RTL,
+       the synthesized and the final netlists (no control output unknown in 1,529
+       checks after reset)
    * - R6
      - Configuration through the 250 MHz register port takes 1,700 to 13,400 core
        cycles with the PEs idle. Averaged over the whole run, the power fell to 0.54 to

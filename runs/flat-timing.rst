@@ -84,3 +84,49 @@ is asynchronous to ``clk``. Clock gates are left out of it too.
 
 Command: ``make flat-timing``. A level without sign-off parasitics is taken from
 its latest database with estimated wires.
+
+Run on the signed-off layouts
+-----------------------------
+
+After the top's tree was rebuilt on the routed tile's views (``runs/cgra-clock-tree.rst``),
+the flat run on the netlists and parasitics of both levels' whole sign-off runs
+passes in every mode and corner. The figures below are from the rebuild of both
+levels in an empty build folder at commit e2e95a0, with sign-off 1.6d
+(``runs/rebuild.rst``); the earlier runs on the same layouts gave the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - worst link hop, setup (ps)
+     - worst link hop, hold (ps)
+     - skew across the array (ps)
+   * - func, SS
+     - +26.0
+     - +25.0
+     - +320.9
+     - +114.8
+     - 44.4
+   * - func, FF
+     - +360.5
+     - +5.7
+     - +577.6
+     - +52.9
+     - 33.3
+   * - shift, SS
+     - +789.1
+     - +25.0
+     - +9411.9
+     - +114.8
+     - 44.4
+   * - shift, FF
+     - +848.7
+     - +5.7
+     - +9668.6
+     - +52.9
+     - 33.3
+
+TNS is 0 in every case. Hold inside a tile reads +5.7 ps flat at FF against +8.3 ps
+in the tile's own sign-off run.

@@ -129,3 +129,13 @@ before global routing. The record of each run gives its cause and what followed.
      - 0
      - 30,684 with tiles
      - :doc:`cgra-signoff`
+   * - rebuild of both levels in an empty build folder, sign-off 1.6d
+     - both
+     - whole sign-off, PASS at both levels
+     - tile +26.1, top +139.7
+     - 0
+     - tile +8.3, top +15.2
+     - 0
+     - 0
+     - tile 2,222; top 30,684 with tiles
+     - :doc:`rebuild`
