@@ -75,6 +75,15 @@ Excerpts of the top's run::
   PASS  drc          3 of 3 items passed, 894 s
   PASS  levels       1 of 1 items passed, 0 s
 
+Whole make signoff from a clean clone
+-------------------------------------
+
+``make signoff`` was then run in one go on a fresh clone of commit e2e95a0, with its
+build folder empty. It took 24 min 17 s and gave the same verdicts, the same
+sign-off figures and the same own-check results as above; ``git status`` in the clone
+stayed clean. ``make handoff`` gathered the hand-off views from that build, and
+``make pin-orders`` wrote the committed pin orders again unchanged.
+
 The scan enable in the top's flow
 ---------------------------------
 

@@ -139,3 +139,13 @@ before global routing. The record of each run gives its cause and what followed.
      - 0
      - tile 2,222; top 30,684 with tiles
      - :doc:`rebuild`
+   * - ``make signoff`` from a clean clone of e2e95a0
+     - both
+     - whole sign-off and own checks, PASS
+     - tile +26.1, top +139.7
+     - 0
+     - tile +8.3, top +15.2
+     - 0
+     - 0
+     - tile 2,222; top 30,684 with tiles
+     - :doc:`rebuild`
