@@ -72,3 +72,8 @@ max = 7
 [[goal]]
 figure = "bench_max_lost_samples"
 max = 0
+
+# outline at RTL freeze: about 2:1 around the eight tiles, channels 12 um at most (297.38 x 149.58 um)
+[[goal]]
+figure = "die_area_um2"
+max = 44482

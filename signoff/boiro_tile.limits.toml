@@ -25,3 +25,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline at RTL freeze: square, sized at 58% starting utilization (61.02 um a side)
+[[goal]]
+figure = "die_area_um2"
+max = 3724
