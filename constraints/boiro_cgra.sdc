@@ -1,9 +1,15 @@
-# sign-off names its mode, the flow runs without one
+# Sign-off names its mode (func or shift); the flow runs without one (flow).
+# Mode scan is the project's own: the test rate with scan_en free, which times
+# scan_en's changes between shift and capture (the own flat timing check).
 set top_mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set top_mode $::env(SIGNOFF_MODE)
 }
-set shift [expr {$top_mode eq "shift"}]
+set shift [expr {$top_mode in {shift scan}}]
+set scan_en_free [expr {$top_mode in {flow scan}}]
+# scan_en changes only while both clocks run at the test rate (specification,
+# section Test), so its budgets count from that period in every mode
+set test_period 10000.0
 
 # clocks
 set clk_period [expr {$shift ? 10000.0 : 909.0}]
@@ -54,17 +60,24 @@ set_output_delay {*}$on_rp -max [expr {0.5 * $rp_period}] $rp_outputs
 set_output_delay {*}$on_rp -min 0 $rp_outputs
 
 # scan, on clk
-set_input_delay {*}$on_clk -max [expr {0.3 * $clk_period}] [get_ports scan_en]
+set_input_delay {*}$on_clk -max [expr {0.3 * $test_period}] [get_ports scan_en]
 set_input_delay {*}$on_clk -min 0 [get_ports scan_en]
-if {$top_mode eq "flow"} {
-  # The flow leaves scan_en free, so it also reaches clk_rp's registers and
-  # clock gates. Those ends take it on clk_rp alone, not across from clk.
-  set_input_delay {*}$on_rp -max [expr {0.3 * $rp_period}] -add_delay [get_ports scan_en]
+if {$scan_en_free} {
+  # The flow leaves scan_en free, so that shift paths get hold repair, and
+  # so it also reaches clk_rp's registers and clock gates. Those ends take it
+  # on clk_rp alone, not across from clk.
+  set_input_delay {*}$on_rp -max [expr {0.3 * $test_period}] -add_delay [get_ports scan_en]
   set_input_delay {*}$on_rp -min 0 -add_delay [get_ports scan_en]
   # scan_en launched on clk does not cross to clk_rp's ends
   set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks clk_rp]
   # scan_en launched on clk_rp does not cross to clk's ends
   set_false_path -from [get_clocks clk_rp] -through [get_ports scan_en] -to [get_clocks clk]
+}
+if {$top_mode eq "flow"} {
+  # The flow runs the clocks at their function periods, but scan_en changes
+  # only at the test rate: its setup gets the test period, as in mode scan.
+  # Hold keeps the clock's own relation.
+  set_max_delay $test_period -from [get_ports scan_en]
 }
 
 # chains 0 to 7 shift on clk, chain 8 on clk_rp

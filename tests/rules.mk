@@ -75,6 +75,9 @@ four-state: $(OWN_CELLS) own-netlists
 # Flat timing across the hierarchy. A level that has its sign-off run's final
 # netlist and parasitics is timed with them; else its latest database is, with
 # estimated wires. Clocks are propagated once both levels have a clock tree.
+# Modes func and shift are sign-off's; mode scan runs both clocks at the test
+# rate with scan_en free, so it times scan_en's changes between shift and
+# capture, which both sign-off modes hold constant.
 FLAT_BUILD = $(OWN_BUILD)/flat
 FLAT_SDC = $(CGRA_SDC_FILES)
 FLAT_SS_LIBS = $(strip $(SYNTH_LIBS))
@@ -104,7 +107,7 @@ flat-timing:
 	@$(call flat_level,cgra,$(OWN_CGRA_RUN),$(OWN_CGRA_DBS),$(CGRA_TILE_SLOW_LIB))
 	@propagated=0; grep -q tree $(FLAT_BUILD)/tile.clock && grep -q tree $(FLAT_BUILD)/cgra.clock && propagated=1; \
 	echo "propagated clocks: $$propagated"; \
-	status=0; for mode in func shift; do for corner in SS FF; do \
+	status=0; for mode in func shift scan; do for corner in SS FF; do \
 	  libs='$(FLAT_SS_LIBS)'; [ $$corner = FF ] && libs='$(FLAT_FF_LIBS)'; \
 	  report=$(FLAT_BUILD)/$${mode}_$$corner.rpt; \
 	  MODE=$$mode CORNER=$$corner LIBS="$$libs" SDC='$(FLAT_SDC)' PROPAGATED=$$propagated \

@@ -60,6 +60,21 @@ verdict [expr {$hold_wns >= 0}] [format "hold WNS %.1f ps, TNS %.1f ps" $hold_wn
 report_checks -path_delay max -group_path_count 3 -digits 1 > $::env(REPORT).setup_paths
 report_checks -path_delay min -group_path_count 3 -digits 1 > $::env(REPORT).hold_paths
 
+# scan_en changes between shift and capture, timed only where it is free
+if {$mode eq "scan"} {
+  set scan_setup [find_timing_paths -from [get_ports scan_en] -path_delay max]
+  set scan_hold [find_timing_paths -from [get_ports scan_en] -path_delay min]
+  if {[llength $scan_setup] == 0 || [llength $scan_hold] == 0} {
+    verdict 0 "no timed path from scan_en"
+  } else {
+    set scan_setup_slack [get_property [lindex $scan_setup 0] slack]
+    set scan_hold_slack [get_property [lindex $scan_hold 0] slack]
+    verdict [expr {$scan_setup_slack >= 0 && $scan_hold_slack >= 0}] \
+      [format "scan_en to every scan flop and clock gate: setup slack %.1f ps, hold slack %.1f ps" $scan_setup_slack $scan_hold_slack]
+    report_checks -from [get_ports scan_en] -path_delay min_max -digits 1 > $::env(REPORT).scan_en_paths
+  }
+}
+
 # link hops: tile output register to tile input register over the top's wires
 proc inside {pin tile} {
   return [string match "$tile/*" [get_property $pin full_name]]
