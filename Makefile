@@ -324,21 +324,78 @@ pin-orders:
 	python3 $(ROOT)/flow/scripts/pin_order.py $(TILE_BUILD)/final/6_final.def boiro_tile > $(ROOT)/handoff/boiro_tile.pins
 	python3 $(ROOT)/flow/scripts/pin_order.py $(CGRA_BUILD)/final.def boiro_cgra > $(ROOT)/handoff/boiro_cgra.pins
 
-# hand-off views of both levels, from the signed-off runs
+# The hand-off set of both levels, from the signed-off layouts and sign-off's
+# extraction: GDS, netlist, SPEF at each corner, SDC by mode (as the timer
+# holds it once the mean clock arrival is resolved), the tile's abstract and
+# timing views, the top's own abstract and timing views (mode func at each
+# corner, the project's mode scan at slow and fast; one corner a session,
+# from the constraints without driving cells), the pin orders and the IR
+# maps. MANIFEST.sha256 lists every file.
 HANDOFF = $(BUILD)/handoff
+HANDOFF_TILE_RUN = $(BUILD)/signoff/boiro_tile_full
+HANDOFF_CGRA_RUN = $(BUILD)/signoff/boiro_cgra_full
+HANDOFF_VIEWS = $(ROOT)/flow/scripts/write_handoff_views.tcl
+handoff_corner_libs = $(strip $(if $(filter slow,$(1)),$(SYNTH_LIBS),$(subst _SS_,$(if $(filter fast,$(1)),_FF_,_TT_),$(SYNTH_LIBS))))
+handoff_spef = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT)).spef
+# $(call handoff_sdc,level,database,sign-off run,sdc files,extra slow libraries,out folder,modes)
+handoff_sdc = for mode in $(7); do \
+  LEVEL=$(1) DESIGN_DB=$(2) LIBS='$(call handoff_corner_libs,slow) $(5)' SDC='$(4)' MODE=$$mode \
+  SPEF=$(3)/parasitics/SS.spef SDC_OUT=$(6)/$(1)_$$mode.sdc \
+  $(call layout_script,$(HANDOFF_VIEWS),$(HANDOFF)/logs/$(1)_sdc_$$mode.log) || exit 1; done
 handoff:
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/boiro_tile $(HANDOFF)/boiro_cgra
+	@for run in $(HANDOFF_TILE_RUN) $(HANDOFF_CGRA_RUN); do \
+	  grep -q '"verdict": "PASS"' $$run/report.json 2>/dev/null || { echo "handoff: $$run holds no SIGNOFF PASS"; exit 1; }; done
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/boiro_tile $(HANDOFF)/boiro_cgra $(HANDOFF)/logs
 	cp $(TILE_BUILD)/final/6_final.gds $(HANDOFF)/boiro_tile/boiro_tile.gds
-	cp $(TILE_BUILD)/final/boiro_tile.lef $(TILE_BUILD)/final/boiro_tile_*.lib $(HANDOFF)/boiro_tile/
-	cp build/signoff/boiro_tile_full/layout/final.v $(HANDOFF)/boiro_tile/boiro_tile.v
-	cp build/signoff/boiro_tile_full/parasitics/*.spef $(HANDOFF)/boiro_tile/
-	cp $(ROOT)/constraints/boiro_tile.sdc $(ROOT)/constraints/boiro_tile_drive.sdc $(HANDOFF)/boiro_tile/
+	cp $(TILE_BUILD)/final/boiro_tile.lef $(TILE_BUILD)/final/boiro_tile_slow.lib $(TILE_BUILD)/final/boiro_tile_typical.lib \
+	  $(TILE_BUILD)/final/boiro_tile_fast.lib $(HANDOFF)/boiro_tile/
+	cp $(HANDOFF_TILE_RUN)/layout/final.v $(HANDOFF)/boiro_tile/boiro_tile.v
+	for corner in SS TT FF; do cp $(HANDOFF_TILE_RUN)/parasitics/$$corner.spef $(HANDOFF)/boiro_tile/boiro_tile_$$corner.spef; done
+	@$(call handoff_sdc,boiro_tile,$(TILE_BUILD)/final/6_final.odb,$(HANDOFF_TILE_RUN),$(TILE_SDC_FILES),,$(HANDOFF)/boiro_tile,func shift)
 	cp $(CGRA_BUILD)/boiro_cgra.gds $(HANDOFF)/boiro_cgra/boiro_cgra.gds
-	cp build/signoff/boiro_cgra_full/layout/final.v $(HANDOFF)/boiro_cgra/boiro_cgra.v
-	cp build/signoff/boiro_cgra_full/parasitics/*.spef $(HANDOFF)/boiro_cgra/
-	cp $(ROOT)/constraints/boiro_cgra.sdc $(ROOT)/constraints/boiro_cgra_drive.sdc $(HANDOFF)/boiro_cgra/
-	cp $(OWN_BUILD)/ir_maps/*.png $(ROOT)/handoff/*.pins $(HANDOFF)/
-	ls -R $(HANDOFF)
+	cp $(HANDOFF_CGRA_RUN)/layout/final.v $(HANDOFF)/boiro_cgra/boiro_cgra.v
+	for corner in SS TT FF; do cp $(HANDOFF_CGRA_RUN)/parasitics/$$corner.spef $(HANDOFF)/boiro_cgra/boiro_cgra_$$corner.spef; done
+	@$(call handoff_sdc,boiro_cgra,$(CGRA_BUILD)/final.odb,$(HANDOFF_CGRA_RUN),$(CGRA_SDC_FILES),$(TILE_FINAL)/boiro_tile_slow.lib,$(HANDOFF)/boiro_cgra,func shift scan)
+	@for view in func:slow func:typical func:fast scan:slow scan:fast; do \
+	  mode=$${view%%:*}; corner=$${view##*:}; \
+	  case $$corner in slow) libs='$(call handoff_corner_libs,slow)';; typical) libs='$(call handoff_corner_libs,typical)';; \
+	    fast) libs='$(call handoff_corner_libs,fast)';; esac; \
+	  spef=SS; [ $$corner = typical ] && spef=TT; [ $$corner = fast ] && spef=FF; \
+	  name=boiro_cgra_$$corner; [ $$mode = scan ] && name=boiro_cgra_scan_$$corner; \
+	  LEVEL=boiro_cgra DESIGN_DB=$(CGRA_BUILD)/final.odb LIBS="$$libs $(TILE_FINAL)/boiro_tile_$$corner.lib" \
+	    SDC=$(ROOT)/constraints/boiro_cgra.sdc MODE=$$mode SPEF=$(HANDOFF_CGRA_RUN)/parasitics/$$spef.spef \
+	    LIB_OUT=$(HANDOFF)/boiro_cgra/$$name.lib LIB_NAME=$$name \
+	    LEF_OUT=$$( [ $$view = func:slow ] && echo $(HANDOFF)/boiro_cgra/boiro_cgra.lef ) \
+	    $(call layout_script,$(HANDOFF_VIEWS),$(HANDOFF)/logs/$$name.log) || exit 1; \
+	done
+	cp $(ROOT)/handoff/boiro_tile.pins $(HANDOFF)/boiro_tile/
+	cp $(ROOT)/handoff/boiro_cgra.pins $(HANDOFF)/boiro_cgra/
+	cp $(OWN_BUILD)/ir_maps/VDD_drop.png $(HANDOFF)/boiro_cgra/ir_drop_vdd.png
+	cp $(OWN_BUILD)/ir_maps/VSS_drop.png $(HANDOFF)/boiro_cgra/ir_drop_vss.png
+	cd $(HANDOFF) && find boiro_tile boiro_cgra -type f | sort | xargs sha256sum > MANIFEST.sha256
+	@cat $(HANDOFF)/MANIFEST.sha256 | awk '{print $$2}'
+
+# the hand-off views read as their users read them: the top's abstract in a
+# scratch session of the placer, its timing views in one of the timer, with
+# four arrays in a scratch chip netlist (tests/cases/soc_four_arrays.v)
+.PHONY: handoff-read
+handoff-read:
+	@test -f $(HANDOFF)/MANIFEST.sha256 || { echo "handoff-read: no hand-off set, run make handoff"; exit 1; }
+	@mkdir -p $(HANDOFF)/read
+	@status=0; \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEWS=$(HANDOFF)/boiro_cgra RTL=$(ROOT)/rtl/top/boiro_cgra.sv \
+	  NETLIST=$(ROOT)/tests/cases/soc_four_arrays.v REPORT=$(HANDOFF)/read/placer.rpt \
+	  $(call layout_run,$(ROOT)/flow/scripts/read_handoff_placer.tcl) > $(HANDOFF)/read/placer.log 2>&1 || status=1; \
+	grep -hE "^(pass|FAIL)" $(HANDOFF)/read/placer.rpt 2>/dev/null; \
+	grep -q "failures$$" $(HANDOFF)/read/placer.rpt 2>/dev/null || { echo "FAIL: the placer's session did not finish, see $(HANDOFF)/read/placer.log"; status=1; }; \
+	for corner in slow fast; do \
+	  libs='$(call handoff_corner_libs,slow)'; [ $$corner = fast ] && libs='$(call handoff_corner_libs,fast)'; \
+	  CORNER=$$corner LIBS="$$libs $(HANDOFF)/boiro_cgra/boiro_cgra_$$corner.lib" RTL=$(ROOT)/rtl/top/boiro_cgra.sv \
+	    NETLIST=$(ROOT)/tests/cases/soc_four_arrays.v REPORT=$(HANDOFF)/read/timer_$$corner.rpt \
+	    sta -no_init -no_splash -exit $(ROOT)/flow/scripts/read_handoff_timer.tcl > $(HANDOFF)/read/timer_$$corner.log 2>&1 || status=1; \
+	  grep -hE "^(pass|FAIL)" $(HANDOFF)/read/timer_$$corner.rpt 2>/dev/null | sed "s/^/$$corner /"; \
+	  grep -q "failures$$" $(HANDOFF)/read/timer_$$corner.rpt 2>/dev/null || { echo "FAIL: the timer's session at $$corner did not finish, see $(HANDOFF)/read/timer_$$corner.log"; status=1; }; \
+	done; exit $$status
 
 # continuous integration: the bench and its mutants at both levels, the tile
 # through placement with its checks and equivalence, and the early sign-off
