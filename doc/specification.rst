@@ -611,6 +611,40 @@ minimum input delay on its link inputs, so it pads no input path. The top closes
 a hop by delay on the link net in a channel, against the tile's timing view. Flat timing
 across the hierarchy checks the sum.
 
+What a change to the tile must keep
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The link outputs are the tile's tightest ports in the layout flow: +1.4 ps at SS on
+global-routing wires and +10.7 ps for the whole tile on the extracted wires (run record
+Tile clock tree and routing). In sign-off the worst link output, ``west_out_data[8]``,
+has +32.1 ps at SS, next to a PE accumulator path at +26.1 ps (run record Release 1.0).
+An ECO, a rebuilt tree or a new speed grade starts from these rules:
+
+- The tile's shares of a hop are fixed times, not shares of the period: 125 ps from the
+  mean clock arrival at the tile's registers to a link output pin, and 335 ps from a link
+  input pin to setup. At a period ``T`` the tile's constraints give a link output
+  ``T - 27 - 125`` ps of output delay and a link input ``T - 27 - 335`` ps of input
+  delay, so a faster grade keeps the tile's shares and takes its cut from the margin.
+  The parts of the table add up to 802 ps: below that period (above 1.247 GHz) the
+  budget has to be drawn again.
+- Each link output is driven by its output register through the register's inverter
+  (the scan flop has only QN) and one port buffer, with no logic after the register.
+  At SS that path takes 105 ps from the register's clock pin (62 ps clock to output,
+  14 ps inverter, 28 ps buffer and wire); the register is clocked 12 ps before the
+  mean, so the pin changes 93 ps after it, 32 ps inside the 125. A gate added after the
+  register, a smaller register or a longer wire to the pin comes straight off those
+  32 ps.
+- The four link-output banks are clocked ahead of the mean: their clock gates take the
+  clock from a buffer of their own on the tree's root (``clkbuf_link_outputs``), which
+  clocks them 5 to 15 ps before the mean at SS. A tree built without that branch put
+  them 34 ps after the mean, and the link outputs missed by 14 ps. A rebuilt tree must
+  keep the branch, and the skew inside the tile within its 30 ps.
+- A link input reaches its first register through the switch's four mux gates; a fifth
+  gate, or logic ahead of the muxes, comes out of the 335 ps.
+- After any change the tile's whole sign-off and the flat timing across both levels
+  (all 32 hops, setup and hold at SS and FF) are run again before the top takes the new
+  views.
+
 Clock tree
 ----------
 
