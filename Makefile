@@ -318,6 +318,12 @@ signoff:
 	signoff run signoff/boiro_cgra.toml -j $(SIGNOFF_JOBS) --out build/signoff/boiro_cgra_full
 	$(MAKE) --no-print-directory own-checks
 
+# figures of the whole sign-off runs, plain and with --release, for the run records
+SIGNOFF_CSV_RUNS ?= $(addprefix $(BUILD)/signoff/,boiro_tile_full boiro_cgra_full boiro_tile_release boiro_cgra_release)
+.PHONY: signoff-csv
+signoff-csv:
+	python3 $(ROOT)/flow/scripts/signoff_csv.py $(SIGNOFF_CSV_RUNS) > $(ROOT)/runs/signoff.csv
+
 # pin orders of both levels, kept in handoff/ for the integration
 .PHONY: pin-orders
 pin-orders:
