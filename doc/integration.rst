@@ -1,0 +1,399 @@
+Boiro-CGRA integration notes
+============================
+
+``boiro_cgra`` is one hardened array: a top level with eight hardened ``boiro_tile``
+instances, delivered as a single block of 297.378 x 149.58 um for a chip that carries
+four of them. The chip team places it as a macro, feeds its supplies from the bumps
+directly above it, drives its two clocks and two resets, and times its ports against the
+budgets below. Every figure here comes from the release run of release 1.0 (run record
+Release 1.0), unless the text names another run.
+
+Hand-off set
+------------
+
+``make handoff`` builds the set into ``build/handoff/`` from the signed-off layouts and
+sign-off's extraction. It refuses to run unless both whole sign-off runs passed.
+``MANIFEST.sha256`` lists every file with its checksum.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - corners and modes
+   * - ``boiro_cgra/boiro_cgra.gds``
+     - layout of the top with the tile's layout merged in
+     -
+   * - ``boiro_cgra/boiro_cgra.lef``
+     - abstract: outline, pins, supply shapes, obstructions
+     -
+   * - ``boiro_cgra/boiro_cgra_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing model of the whole array for the chip
+     - SS, TT and FF, mode ``func``
+   * - ``boiro_cgra/boiro_cgra_scan_slow.lib``, ``_scan_fast.lib``
+     - timing model for the chip's test mode
+     - SS and FF, mode ``scan``
+   * - ``boiro_cgra/boiro_cgra.v``
+     - final netlist of the top, tiles as instances of ``boiro_tile``
+     -
+   * - ``boiro_cgra/boiro_cgra_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - parasitics of the top's own wires
+     - SS, TT and FF
+   * - ``boiro_cgra/boiro_cgra_func.sdc``, ``_shift.sdc``, ``_scan.sdc``
+     - constraints of the top by mode, as the timer holds them
+     - ``func``, ``shift``, ``scan``
+   * - ``boiro_cgra/boiro_cgra.pins``
+     - pin order: edge, position, layer, pin
+     -
+   * - ``boiro_cgra/ir_drop_vdd.png``, ``ir_drop_vss.png``
+     - static drop maps of both levels at 1.25 times the peak run's power
+     - SS
+   * - ``boiro_tile/boiro_tile.gds``, ``.lef``, ``.v``
+     - layout, abstract and final netlist of the tile
+     -
+   * - ``boiro_tile/boiro_tile_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - the tile's timing model, as the top was built and signed off with it
+     - SS, TT and FF, ``scan_en`` free
+   * - ``boiro_tile/boiro_tile_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - parasitics of the tile
+     - SS, TT and FF
+   * - ``boiro_tile/boiro_tile_func.sdc``, ``_shift.sdc``
+     - constraints of the tile by mode
+     - ``func``, ``shift``
+   * - ``boiro_tile/boiro_tile.pins``
+     - pin order of the tile
+     -
+
+Modes ``func`` and ``shift`` are the sign-off modes: ``scan_en`` is held at 0 in
+``func`` with ``clk`` at 0.909 ns and ``clk_rp`` at 4.0 ns, and at 1 in ``shift`` with
+both clocks at 10 ns. Mode ``scan`` runs both clocks at 10 ns with ``scan_en`` free, so
+that it times the changes of ``scan_en`` between shift and capture. Each timing model is
+written in a session with only its own corner loaded, from the constraints without
+driving cells, on sign-off's parasitics of that corner. The pin orders of both levels
+are also kept in the repository, in ``handoff/``, and the drop maps in ``doc/images/``.
+
+The SDC files hold every constraint with the mean clock arrival resolved to a register
+pin (``-reference_pin``), so they read without the sign-off command's own SDC procedures. They
+apply to the block's own netlist and SPEF, not to the chip.
+
+``make handoff-read`` reads the top's views as the chip team does: the abstract in a
+scratch session of the placer and the timing models in one of the timer, with four
+arrays in a scratch chip netlist (``tests/cases/soc_four_arrays.v``). What it read is in
+the run record Release 1.0.
+
+Outline, pins and layers
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - outline (um)
+     - area (um2)
+     - goal in the limits (um2)
+   * - ``boiro_tile``
+     - 61.02 x 61.02
+     - 3,723.4
+     - 3,724
+   * - ``boiro_cgra``
+     - 297.378 x 149.58
+     - 44,481.8
+     - 44,482
+
+The abstract is of class BLOCK with its origin at the lower left corner. Signal pins
+stand on the edges as below. The pin order in ``boiro_cgra.pins`` gives the position of
+each along its edge, counted from the west or the south end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - ports
+   * - west
+     - M4
+     - 132
+     - ``in_valid``, ``in_data``
+   * - east
+     - M4
+     - 132
+     - ``out_valid``, ``out_data``
+   * - north
+     - M5
+     - 88
+     - ``clk`` (x = 150.684 um), ``clk_rp`` (140.124), ``rst_n``, ``rst_rp_n``,
+       ``phase_strobe`` and the register port
+   * - south
+     - M5
+     - 19
+     - ``scan_en``, ``scan_in``, ``scan_out``
+
+The tile may route signals on M1 to M5 and uses M2 to M5; its grid has M1 and M2 rails
+and M5 straps. The top routes signals on M2 to M7, and M6 and M7 also carry power
+straps. M8 and M9 carry power only, as the mesh that the bumps feed. The abstract obstructs M1
+to M9 over the whole outline, so the chip routes nothing over the block, on any layer.
+The supply pins ``VDD`` and ``VSS`` hold the block's grid shapes on every layer, and the
+chip connects to them only through the bumps on M9.
+
+In the placer's reading four arrays stood 2x2 with 20 um between them (west pair R0,
+east pair MY) without overlap. That spacing is the reading's, not a requirement.
+
+Power and IR drop
+-----------------
+
+VDD and VSS bumps stand on a 50 um grid over the whole die, alternating in both
+directions, and are the block's only feed points. The grid is centred on the die, with
+VDD at the south-west corner: 6 columns at x = 23.689 + 50k um and 3 rows at y = 24.79,
+74.79 and 124.79 um, 9 bumps of each rail. Each bump is modelled as the points of its
+own rail's M9 straps under a 16 um pad, 64 points for each rail. The chip's bump map must
+put the package's bumps on these positions, with these rails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - source
+   * - peak run's power, SS, top with eight tiles
+     - 79.7 mW (each tile 9.64 mW)
+     - sign-off ``power``, window 1,752.1 to 3,613.7 ns of the bench's workload run
+   * - drop from the bumps to the tiles' pins, peak run
+     - 1.33% (limit 1.8%)
+     - top sign-off ``ir``
+   * - drop from a tile's pins to its cells, peak run
+     - 0.19% (limit 0.6%)
+     - tile sign-off ``ir``
+   * - both levels at 1.25 times the peak run, worst tile placement
+     - VDD 1.90%, VSS 1.77% (limit 3%)
+     - ``make ir-maps``
+
+The requirement of 3% per rail at 1.25 times the peak run's power is counted from the
+bumps, which are taken as ideal sources. The block takes 1.90% of it on VDD and 1.77% on
+VSS, so 1.10% and 1.23% of the 3% are left. The drop in the package and the chip's
+supply ahead of the bumps is outside this budget and must be budgeted by the chip.
+
+Clocks
+------
+
+``clk`` (0.909 ns) and ``clk_rp`` (4.0 ns) enter on the north edge. The two clocks are
+asynchronous, and the block's crossings between them are its own. The top's tree takes
+``clk`` from its pin down to the centre channel and balances the eight tiles' clock pins
+and the top's own registers there.
+
+.. list-table:: Insertion delay from the ``clk`` pin to the registers, flat timing
+   :header-rows: 1
+
+   * - corner
+     - tiles' registers (ps)
+     - top's registers (ps)
+     - skew across the array (ps)
+   * - SS
+     - 292.1 to 324.8
+     - 304.3 to 346.0
+     - 53.9
+   * - FF
+     - 167.7 to 190.6
+     - 170.3 to 199.7
+     - 32.0
+
+The figures are late arrivals from the flat timing of both levels with sign-off's
+parasitics. The skew limit across the array is 100 ps, 30 ps of it inside a tile, whose
+own skew is 23.2 ps. The timing model carries the insertion as clock-tree arcs on
+``clk`` (SS: 246 to 390 ps over the model's range of input slews) and ``clk_rp``
+(SS: 105 to 189 ps), so a timer that propagates clocks into the macro applies it.
+
+The port budgets below count from the mean clock arrival at the block's registers,
+about 310 ps after the ``clk`` pin at SS and 180 ps at FF. The chip balances ``clk``
+so that the four arrays' ``clk`` pins see the same arrival, and clocks its own
+registers that exchange data with an array at that array's mean register arrival, not
+at its pin. A register clocked at the array's pin needs 188.5 ps of hold after the edge
+on ``in_data`` at SS (table below), which it would have to pad with delay cells. Skew
+between the four arrays counts only through the chip's own paths, since the arrays
+share no signal other than clocks, resets and ``scan_en``.
+
+Resets
+------
+
+``rst_n`` (core, ``clk``) and ``rst_rp_n`` (register port, ``clk_rp``) are
+asynchronous and active low. Each enters its own two-stage reset synchronizer, which
+asserts at once and releases on the second edge after the input rises. The block's
+constraints bound each reset from its pin to its synchronizer by one ``clk`` period
+(909 ps) and give it no hold relation. Either reset can be asserted and released alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - assertion
+     - release
+     - what it resets
+   * - ``rst_n``
+     - registers are reset from the fourth ``clk`` edge after it falls; it must stay
+       low for two ``clk`` edges at least
+     - with ``E0`` the first edge at which the synchronizer samples it high, ``E0 + 4``
+       is the last edge in reset; samples, strobes and register accesses are first
+       taken at ``E0 + 5``
+     - contexts, PEs, links, ``LANE_CONTROL``, ``SEQUENCE``, ``STATUS``; an access in
+       progress stops
+   * - ``rst_rp_n``
+     - the ``clk_rp`` side is reset at once
+     - with ``P0`` the first ``clk_rp`` edge at which the synchronizer samples it high,
+       a request is first taken at ``P0 + 2``
+     - the ``clk_rp`` side of the register port; ``rp_ack`` is low
+
+While the core is in reset, ingress samples are dropped and not counted, egress valids
+are low, strobes are ignored and the register port starts no access. An access that the
+core acknowledged before a core reset completes with the value from before it; one not
+yet acknowledged is served again after the reset. A write that the core has started
+completes across a register-port reset; one that it has not started is lost. The
+specification's section Resets gives the full rules.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop. The chains shift at 100 MHz on both clocks, with
+``scan_en`` high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - path
+     - length
+     - out
+   * - 0 to 7
+     - ``clk``
+     - ``scan_in[k]``, 94 of the top's registers (87 for chain 1), the four chains of
+       tile ``k`` (``u_tile_r0_c0`` to ``u_tile_r0_c3`` for 0 to 3, ``u_tile_r1_c0`` to
+       ``u_tile_r1_c3`` for 4 to 7), ``scan_out[k]``
+     - 3,208 (chain 1: 3,201)
+     - chain 1 inverted
+   * - 8
+     - ``clk_rp``
+     - ``scan_in[8]``, the top's ``clk_rp`` registers, ``scan_out[8]``
+     - 74
+     - not inverted
+
+The lengths and inversions are those seen in the scan flush of the final netlists
+(``make scan-shift-cgra``): a pattern shifted in comes out after exactly that many
+cycles. The scan flip-flops have only an inverting output, so a chain inverts where it
+passes an odd number of them.
+
+``scan_en`` changes only while both clocks run at the test rate. It has up to 3,000 ps
+of input delay after the mean clock arrival (0.3 of 10 ns) and none at minimum. In mode
+``scan`` it reaches every scan flip-flop and clock gate with +5,928.2 ps of setup slack
+at SS and +20.6 ps of hold slack at FF (flat timing). ``scan_in`` has up to 4,000 ps of
+input delay and ``scan_out`` up to 4,000 ps of output delay, both 0.4 of the shift
+period. The block is not built for at-speed test: ``scan_en`` must not switch while
+``clk`` runs at 0.909 ns.
+
+Port timing
+-----------
+
+The block's constraints give each port group a budget, counted from the mean clock
+arrival at the block's registers. The chip's side of a path (its register's clock to
+output and its wires) must fit the external delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - external delay, maximum
+     - minimum
+   * - ``in_valid``, ``in_data``
+     - ``clk``
+     - 365 ps input delay
+     - 0
+   * - ``out_valid``, ``out_data``
+     - ``clk``
+     - 410 ps output delay
+     - 0
+   * - ``phase_strobe``
+     - ``clk``
+     - 320 ps input delay
+     - 0
+   * - ``rp_req``, ``rp_we``, ``rp_addr``, ``rp_wdata``
+     - ``clk_rp``
+     - 2,000 ps input delay
+     - 0
+   * - ``rp_ack``, ``rp_rdata``
+     - ``clk_rp``
+     - 2,000 ps output delay
+     - 0
+
+A sample is accepted when its ``in_valid`` bit is registered outside reset, at every
+``clk`` edge. ``phase_strobe`` is sampled at every edge, and each edge at which it is
+high is one strobe. Strobes on consecutive edges give swaps on consecutive edges, and a
+strobe sampled at edge ``s`` changes the active context of every tile at ``s + 4``. An
+egress lane's ``out_valid`` is registered and changes only at ``clk`` edges. The
+register port is a four-phase handshake on ``clk_rp``: the requester holds ``rp_req``
+and the request words until ``rp_ack`` rises, then lowers ``rp_req``, and raises it again
+only once ``rp_ack`` is low (interface document, section Handshake). The interface
+document, section Top-level ports, gives every port.
+
+The timing model expresses the same paths at the array's pins. With the clocks
+propagated and no external delay, the timer's reading of the models gives:
+
+.. list-table:: Pin timing of the model, ps from the clock edge at the array's pin
+   :header-rows: 1
+
+   * - ports
+     - figure
+     - SS
+     - FF
+   * - ``in_data``
+     - latest arrival for the next edge; hold after the edge
+     - 972.4; 188.5
+     - 973.1; 124.6
+   * - ``in_valid``
+     - latest arrival; hold
+     - 1,002.7; 206.2
+     - 981.1; 131.3
+   * - ``phase_strobe``
+     - latest arrival; hold
+     - 1,044.1; 202.7
+     - 995.4; 127.4
+   * - ``rp_req``, ``rp_we``, ``rp_addr``, ``rp_wdata``
+     - latest arrival; hold
+     - 3,856.1; 46.6
+     - 3,929.7; 32.4
+   * - ``out_data``
+     - clock to output, latest; earliest
+     - 430.3; 372.0
+     - 237.5; 209.6
+   * - ``out_valid``
+     - clock to output, latest; earliest
+     - 385.5; 362.0
+     - 216.1; 204.5
+   * - ``rp_ack``, ``rp_rdata``
+     - clock to output, latest; earliest
+     - 233.5; 204.7
+     - 123.3; 109.9
+
+The reading leaves 16 ports without an arc in mode ``func``: ``scan_en``, held at 0;
+``rst_n`` and ``rst_rp_n``, which the block bounds by ``set_max_delay`` alone and a
+timing model leaves out; and ``rp_rdata[31:19]``, which no register drives and which
+read 0. The model also leaves out the block's path exceptions that name ``-through`` or
+``-to`` (the register-port crossings), which can only make it tighter than the block.
+
+What was not checked
+--------------------
+
+- The timing models were read in the timer and the placer, but no chip was built or
+  timed with them, and nothing compared them with the block's own timing beyond what the
+  reading prints.
+- The drop maps take the bumps as ideal sources. No package or chip grid was modelled.
+- The IR drop is static, from the activity of the bench's peak window without cell
+  delays, so glitch power is left out.
+- The sign-off command's DRC deck samples the die in windows, and ASAP7 has no antenna
+  rules, so neither is a full check. A chip-level DRC of the merged GDS is the chip's.
+- The scan flush checks the lengths and inversions of the chains, not which clock each
+  flip-flop takes. No ATPG was run, and no fault coverage is given.
+- The sample half of the test of the first cycle after a core reset is seen only in the
+  model's count, and one tile-level mutant (bit 6 of the active context's reset value)
+  cannot be seen at the top's ports.
+- The array has 126,077 placed instances against the plan's estimate of about 205,000.
+  The specification's section Size gives the counts.
