@@ -130,3 +130,75 @@ levels in an empty build folder at commit e2e95a0, with sign-off 1.6d
 
 TNS is 0 in every case. Hold inside a tile reads +5.7 ps flat at FF against +8.3 ps
 in the tile's own sign-off run.
+
+Release 1.0: the rebuilt top and mode scan
+------------------------------------------
+
+The top was rebuilt once its flow gave ``scan_en`` the 10 ns test period (run record
+Release 1.0), and flat timing gained mode ``scan``: both clocks at 10 ns with
+``scan_en`` free, so that its changes between shift and capture are timed. Both
+sign-off modes hold ``scan_en`` constant and time none of them. The figures are from
+the release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - worst link hop, setup (ps)
+     - worst link hop, hold (ps)
+     - skew across the array (ps)
+   * - func, SS
+     - +26.0
+     - +1.8
+     - +349.0
+     - +115.3
+     - 53.9
+   * - func, FF
+     - +366.8
+     - +2.6
+     - +585.4
+     - +52.9
+     - 32.0
+   * - shift, SS
+     - +805.6
+     - +1.8
+     - +9440.0
+     - +115.3
+     - 53.9
+   * - shift, FF
+     - +855.2
+     - +2.6
+     - +9676.4
+     - +52.9
+     - 32.0
+   * - scan, SS
+     - +805.6
+     - +1.8
+     - +9440.0
+     - +115.3
+     - 53.9
+   * - scan, FF
+     - +855.2
+     - +2.6
+     - +9676.4
+     - +52.9
+     - 32.0
+
+In mode ``scan``, ``scan_en`` reaches every scan flip-flop and clock gate with
++5928.2 ps of setup slack at SS and +20.6 ps of hold slack at FF.
+
+Hold fell from +25.0 to +1.8 ps at SS and from +5.7 to +2.6 ps at FF. The worst path
+is now the top's scan input ``scan_in[5]`` into the scan pin of a register-port
+flip-flop, timed against its port budget of 0 ps minimum input delay::
+
+  scan_in[5] (in) -> rebuffer378 -> input212 -> u_register_port.access_data[4]/SI
+  1.8   slack (MET)
+
+Flat timing counts that budget from the mean arrival of all 25,731 registers, most of
+them in the tiles, while the top's own sign-off counts it from the top's registers,
+and its worst hold at SS is +21.7 ps. The array skew rose from 44.4 to 53.9 ps at SS.
+The top's own registers now arrive at 304.3 to 346.0 ps (303.5 to 341.8 before) and
+the tiles' at 292.1 to 324.8 ps (297.5 to 328.5 before). Both figures remain inside
+their limits, and were left as they are.

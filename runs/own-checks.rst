@@ -46,6 +46,21 @@ failed as it should. The inputs were scratch copies outside the repository.
      - a tile SPEF path that does not exist
      - ``[ERROR STA-1640] cannot read nothing.spef``, the report ends without its
        count of failures, exit 1
+   * - flat timing, mode ``scan``, the ``scan_en`` verdict
+     - the top's SDC with a third file that sets 9,990 ps of maximum input delay on
+       ``scan_en``
+     - ``scan SS FAIL: scan_en to every scan flop and clock gate: setup slack -747.2
+       ps``, the same at FF with -389.8 ps, exit 2 from make; modes ``func`` and
+       ``shift``, which hold ``scan_en``, pass
+   * - reading of the hand-off views (``read_handoff_placer.tcl``,
+       ``read_handoff_timer.tcl``, ``make handoff-read``)
+     - a copy of the top's hand-off views with pin ``rp_we`` taken out of the LEF and
+       ``phase_strobe`` renamed in both Liberty files
+     - ``FAIL: signal pins against RTL ports: 370 pins, missing 1 rp_we``, ``slow FAIL:
+       view pins against RTL ports: 371 pins, missing 1 phase_strobe, extra 1
+       phase_strobe_x``, ``slow FAIL: ports without a timed path: 17, 1 of them not
+       among scan_en, the resets and rp_rdata[31:19]: phase_strobe``, the same at fast,
+       exit 2 from make
    * - IR maps (``ir_maps.py``, ``make ir-maps``)
      - the hand-made case with the tile's worst VDD drop raised from 4 to 12 mV
      - ``VDD u_tile_r1_c3 S 11.25 15.00 26.25 4.17% ... over the limit``,
@@ -64,4 +79,7 @@ failed as it should. The inputs were scratch copies outside the repository.
 The placed tile of commit ffa5985 served as the good input in the first four
 cases. The scan, four-state, flat timing and SLVT checks took the netlists of the
 first whole sign-off run of the top and the tile's clock tree database as their
-good inputs, and the IR maps the hand-made case in ``tests/cases/ir_maps``.
+good inputs, and the IR maps the hand-made case in ``tests/cases/ir_maps``. The
+``scan_en`` verdict and the reading of the hand-off views took the build of commit
+f029d0b as their good input, the top rebuilt after ``scan_en`` was given the test
+rate, and both passed on it.

@@ -93,3 +93,8 @@ The top's flow report after fill reads -26.9 ps of setup on four paths, from the
 free and time it against ``clk`` at 909 ps, so that shift paths get hold repair.
 Sign-off holds ``scan_en`` at 0 in mode ``func`` and times it in mode ``shift`` at
 100 MHz, where setup has +789.1 ps. These four paths were left as they are.
+
+That last statement was wrong: mode ``shift`` holds ``scan_en`` at 1, so +789.1 ps is
+the worst setup of the mode and times none of these paths. Release 1.0 gave ``scan_en``
+the test period in the flow and timed it in the project's own mode ``scan`` (run record
+Release 1.0).

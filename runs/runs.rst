@@ -149,3 +149,23 @@ before global routing. The record of each run gives its cause and what followed.
      - 0
      - tile 2,222; top 30,684 with tiles
      - :doc:`rebuild`
+   * - both levels with the outline goals; top rebuilt with ``scan_en`` at the test rate
+     - both
+     - whole sign-off, PASS at both levels
+     - tile +26.1, top +137.6
+     - 0
+     - tile +8.3, top +12.2
+     - 0
+     - 0
+     - tile 2,222; top 751 of own cells and 29,788 of tiles
+     - :doc:`release-1.0`
+   * - release 1.0, ``make signoff`` and ``--release`` from a clean clone of b39228b
+     - both
+     - whole sign-off, own checks and release sign-off, PASS
+     - tile +26.1, top +137.6
+     - 0
+     - tile +8.3, top +12.2
+     - 0
+     - 0
+     - tile 2,222; top 751 of own cells and 29,788 of tiles
+     - :doc:`release-1.0`
