@@ -309,20 +309,18 @@ ir-images: ir-maps
 	cp $(BUILD)/own/ir_maps/VSS_drop.png $(ROOT)/doc/images/ir_drop_vss.png
 
 # the whole sign-off: every level rebuilt to GDS, the sign-off command on
-# each, then the project's own checks, which also draw the IR maps
+# each, then the project's own checks, which also draw the IR maps; every
+# step runs even after one fails, and the target fails at the end if any did
 .PHONY: signoff handoff
 signoff:
-	$(MAKE) --no-print-directory final-tile views-tile
-	signoff run signoff/boiro_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/boiro_tile_full
-	$(MAKE) --no-print-directory final-cgra
-	signoff run signoff/boiro_cgra.toml -j $(SIGNOFF_JOBS) --out build/signoff/boiro_cgra_full
-	$(MAKE) --no-print-directory own-checks
-
-# figures of the whole sign-off runs, plain and with --release, for the run records
-SIGNOFF_CSV_RUNS ?= $(addprefix $(BUILD)/signoff/,boiro_tile_full boiro_cgra_full boiro_tile_release boiro_cgra_release)
-.PHONY: signoff-csv
-signoff-csv:
-	python3 $(ROOT)/flow/scripts/signoff_csv.py $(SIGNOFF_CSV_RUNS) > $(ROOT)/runs/signoff.csv
+	@status=0; \
+	$(MAKE) --no-print-directory final-tile views-tile || status=1; \
+	signoff run signoff/boiro_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/boiro_tile_full || status=1; \
+	$(MAKE) --no-print-directory final-cgra || status=1; \
+	signoff run signoff/boiro_cgra.toml -j $(SIGNOFF_JOBS) --out build/signoff/boiro_cgra_full || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	[ $$status = 0 ] || echo "make signoff: a step above failed"; \
+	exit $$status
 
 # pin orders of both levels, kept in handoff/ for the integration
 .PHONY: pin-orders
