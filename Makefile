@@ -342,7 +342,19 @@ pin-orders:
 # maps. MANIFEST.sha256 lists every file.
 HANDOFF = $(BUILD)/handoff
 HANDOFF_TILE_RUN = $(BUILD)/signoff/boiro_tile_full
+# release 1.1 by default; HANDOFF_RELEASE=1.0 builds the set of the 1.0 top
+HANDOFF_RELEASE ?= 1.1
+ifeq ($(HANDOFF_RELEASE),1.0)
 HANDOFF_CGRA_RUN = $(BUILD)/signoff/boiro_cgra_full
+HANDOFF_CGRA_GDS = $(CGRA_GDS)
+HANDOFF_CGRA_DB = $(CGRA_BUILD)/final.odb
+HANDOFF_OWN = $(BUILD)/own
+else
+HANDOFF_CGRA_RUN = $(ECO_SIGNOFF_RUN)
+HANDOFF_CGRA_GDS = $(ECO_GDS)
+HANDOFF_CGRA_DB = $(ECO_BUILD)/final.odb
+HANDOFF_OWN = $(ECO_OWN_BUILD)
+endif
 HANDOFF_VIEWS = $(ROOT)/flow/scripts/write_handoff_views.tcl
 handoff_corner_libs = $(strip $(if $(filter slow,$(1)),$(SYNTH_LIBS),$(subst _SS_,$(if $(filter fast,$(1)),_FF_,_TT_),$(SYNTH_LIBS))))
 handoff_spef = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT)).spef
@@ -361,17 +373,17 @@ handoff:
 	cp $(HANDOFF_TILE_RUN)/layout/final.v $(HANDOFF)/boiro_tile/boiro_tile.v
 	for corner in SS TT FF; do cp $(HANDOFF_TILE_RUN)/parasitics/$$corner.spef $(HANDOFF)/boiro_tile/boiro_tile_$$corner.spef; done
 	@$(call handoff_sdc,boiro_tile,$(TILE_BUILD)/final/6_final.odb,$(HANDOFF_TILE_RUN),$(TILE_SDC_FILES),,$(HANDOFF)/boiro_tile,func shift)
-	cp $(CGRA_BUILD)/boiro_cgra.gds $(HANDOFF)/boiro_cgra/boiro_cgra.gds
+	cp $(HANDOFF_CGRA_GDS) $(HANDOFF)/boiro_cgra/boiro_cgra.gds
 	cp $(HANDOFF_CGRA_RUN)/layout/final.v $(HANDOFF)/boiro_cgra/boiro_cgra.v
 	for corner in SS TT FF; do cp $(HANDOFF_CGRA_RUN)/parasitics/$$corner.spef $(HANDOFF)/boiro_cgra/boiro_cgra_$$corner.spef; done
-	@$(call handoff_sdc,boiro_cgra,$(CGRA_BUILD)/final.odb,$(HANDOFF_CGRA_RUN),$(CGRA_SDC_FILES),$(TILE_FINAL)/boiro_tile_slow.lib,$(HANDOFF)/boiro_cgra,func shift scan)
+	@$(call handoff_sdc,boiro_cgra,$(HANDOFF_CGRA_DB),$(HANDOFF_CGRA_RUN),$(CGRA_SDC_FILES),$(TILE_FINAL)/boiro_tile_slow.lib,$(HANDOFF)/boiro_cgra,func shift scan)
 	@for view in func:slow func:typical func:fast scan:slow scan:fast; do \
 	  mode=$${view%%:*}; corner=$${view##*:}; \
 	  case $$corner in slow) libs='$(call handoff_corner_libs,slow)';; typical) libs='$(call handoff_corner_libs,typical)';; \
 	    fast) libs='$(call handoff_corner_libs,fast)';; esac; \
 	  spef=SS; [ $$corner = typical ] && spef=TT; [ $$corner = fast ] && spef=FF; \
 	  name=boiro_cgra_$$corner; [ $$mode = scan ] && name=boiro_cgra_scan_$$corner; \
-	  LEVEL=boiro_cgra DESIGN_DB=$(CGRA_BUILD)/final.odb LIBS="$$libs $(TILE_FINAL)/boiro_tile_$$corner.lib" \
+	  LEVEL=boiro_cgra DESIGN_DB=$(HANDOFF_CGRA_DB) LIBS="$$libs $(TILE_FINAL)/boiro_tile_$$corner.lib" \
 	    SDC=$(ROOT)/constraints/boiro_cgra.sdc MODE=$$mode SPEF=$(HANDOFF_CGRA_RUN)/parasitics/$$spef.spef \
 	    LIB_OUT=$(HANDOFF)/boiro_cgra/$$name.lib LIB_NAME=$$name \
 	    LEF_OUT=$$( [ $$view = func:slow ] && echo $(HANDOFF)/boiro_cgra/boiro_cgra.lef ) \
@@ -379,8 +391,9 @@ handoff:
 	done
 	cp $(ROOT)/handoff/boiro_tile.pins $(HANDOFF)/boiro_tile/
 	cp $(ROOT)/handoff/boiro_cgra.pins $(HANDOFF)/boiro_cgra/
-	cp $(OWN_BUILD)/ir_maps/VDD_drop.png $(HANDOFF)/boiro_cgra/ir_drop_vdd.png
-	cp $(OWN_BUILD)/ir_maps/VSS_drop.png $(HANDOFF)/boiro_cgra/ir_drop_vss.png
+	cp $(HANDOFF_OWN)/ir_maps/VDD_drop.png $(HANDOFF)/boiro_cgra/ir_drop_vdd.png
+	cp $(HANDOFF_OWN)/ir_maps/VSS_drop.png $(HANDOFF)/boiro_cgra/ir_drop_vss.png
+	echo "release $(HANDOFF_RELEASE), top from $(notdir $(HANDOFF_CGRA_RUN))" > $(HANDOFF)/boiro_cgra/RELEASE
 	cd $(HANDOFF) && find boiro_tile boiro_cgra -type f | sort | xargs sha256sum > MANIFEST.sha256
 	@cat $(HANDOFF)/MANIFEST.sha256 | awk '{print $$2}'
 

@@ -21,8 +21,12 @@ PORT = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;", re.M
 
 
 def unescape(name):
+    """Names as the layout database holds them: an escaped identifier keeps its
+    brackets as part of the name, escaped, while a bit of a bus keeps them plain."""
     name = name.strip()
-    return name[1:] if name.startswith("\\") else name
+    if name.startswith("\\"):
+        return name[1:].replace("[", "\\[").replace("]", "\\]")
+    return name
 
 
 def parse(path):
