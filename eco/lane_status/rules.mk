@@ -86,10 +86,18 @@ do-eco-gds:
 	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO_BUILD)/gds.log 2>&1 || { tail $(ECO_BUILD)/gds.log; exit 1; }
 	@grep -E "orphan|matching|Warning" $(ECO_BUILD)/gds.log | sort | uniq -c | head
 
-# the project's own checks on the ECO top, beside the 1.0 tile
+# The project's own checks on the ECO top, beside the 1.0 tile. The four-state
+# run takes every source from the patched copy, whose package has the new address.
 ECO_SIGNOFF_RUN = $(BUILD)/signoff/boiro_cgra_lane_status_full
 ECO_OWN_BUILD = $(BUILD)/own_lane_status
 .PHONY: own-checks-eco
 own-checks-eco:
 	@$(MAKE) --no-print-directory own-checks OWN_BUILD=$(ECO_OWN_BUILD) OWN_CGRA_RUN=$(ECO_SIGNOFF_RUN) \
-	  OWN_CGRA_DBS=$(ECO_BUILD)/final.odb CGRA_NETLIST=$(ECO_NETLIST) CGRA_RTL='$(ECO_RTL)'
+	  OWN_CGRA_DBS=$(ECO_BUILD)/final.odb CGRA_NETLIST=$(ECO_NETLIST) CGRA_RTL='$(ECO_RTL)' \
+	  TILE_RTL='$(patsubst $(ROOT)/rtl/%,$(ECO_SRC)/rtl/%,$(TILE_RTL))'
+
+# the README's picture of the ECO top
+.PHONY: picture-eco
+picture-eco: eco
+	LEFS='$(PICTURE_LEFS)' WIDTH=900 $(PYTHON_EXE) $(ROOT)/flow/scripts/picture.py \
+	  $(ECO_BUILD)/final.def $(ROOT)/doc/images/boiro_cgra_lane_status_routed.png
