@@ -8,7 +8,7 @@ project's own checks), then ``signoff run signoff/NAME.toml --release`` at both 
 then ``make handoff`` and ``make handoff-read``. ``make signoff`` took 25 min 43 s.
 ``git status`` in the clone stayed clean. Commits after b39228b change only documents,
 records, the tool notes, the layout picture and drop maps drawn again from this build,
-and the script and make target that write ``runs/signoff.csv``.
+and a script and make target that rewrote ``runs/signoff.csv``.
 
 Verdicts
 --------
@@ -29,10 +29,11 @@ Both configurations include the locked limits with the outline as a goal on
   boiro_tile  goals  pass  3723.4 (at most 3724)
   boiro_cgra  goals  pass  44482 (at most 44482)
 
-The top's die is 297.378 x 149.58 um, 44,481.8 um2. Every figure of both runs is in
-``runs/signoff.csv`` (``make signoff-csv``), with the run's folder and whether it ran
-with ``--release``. The figures of the plain and the release runs are the same, but
-for the simulator's run time.
+The top's die is 297.378 x 149.58 um, 44,481.8 um2. The figures of the plain and the
+release runs are the same, but for the simulator's run time. A later commit of release
+1.0 rewrote ``runs/signoff.csv``, which is sign-off's own record, in another format, so
+that a clean clone of the commit named for release 1.0 failed sign-off's record check.
+Release 1.0.1 corrects this (run record Release 1.0.1).
 
 The project's own checks in the same run::
 

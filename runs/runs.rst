@@ -169,3 +169,24 @@ before global routing. The record of each run gives its cause and what followed.
      - 0
      - tile 2,222; top 751 of own cells and 29,788 of tiles
      - :doc:`release-1.0`
+   * - ``make signoff`` from a clean clone of 556b372, the commit named for release 1.0
+     - both
+     - whole sign-off, FAIL at both levels on ``record`` (top also on ``levels``); own
+       checks pass
+     - tile +26.1, top +137.6
+     - 0
+     - tile +8.3, top +12.2
+     - 0
+     - 0
+     - tile 2,222; top 751 of own cells and 29,788 of tiles
+     - :doc:`release-1.0.1`
+   * - release 1.0.1, ``make signoff`` and ``--release`` from a clean clone of f83418b
+     - both
+     - whole sign-off, own checks and release sign-off, PASS
+     - tile +26.1, top +137.6
+     - 0
+     - tile +8.3, top +12.2
+     - 0
+     - 0
+     - tile 2,222; top 751 of own cells and 29,788 of tiles
+     - :doc:`release-1.0.1`
