@@ -3,7 +3,8 @@ Boiro-CGRA design review
 
 The plan's design review worked concrete cases through the plan against the
 requirements and reported the faults that they showed, as findings R1 to R7 and lesser
-findings. A second review of the plan added cases C1 to C3. The table keeps each
+findings. A second review of the plan added cases C1 to C3, and the review of the
+release 1.1 plan (the lane status ECO) findings E1 to E6. The table keeps each
 finding, its severity, the fix or the reason for none, and the test or run that covers
 it. Bench runs are named by their plusargs, own checks by their make targets.
 
@@ -173,3 +174,67 @@ Second review
      - serious
      - The specification states the limit as 255 terms.
      - ``+test=accumulate``, at 255 and 256 terms with every component at -32768
+
+Release 1.1, lane status ECO
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The plan set ``ingress_seen`` at the edge that takes a sample, but its source is
+       the lane register's valid bit, loaded at that edge, so the bit sets one edge
+       later. With samples at ``E0 + 5`` and a read performed at ``E0 + 6``, a model
+       written from the plan returns 0x00F and the RTL 0x000.
+     - serious
+     - Both fields set at the edge that ends a cycle in which the lane register's valid
+       bit (or ``out_valid[k]``) is high (interface, section Register map).
+     - ``+test=first_cycle`` (reads performed at ``E0 + 6`` and ``E0 + 7`` with samples
+       up to ``E0 + 5``), ``+test=collisions`` (clear and read 0 to 7 edges after a
+       sample), ``+test=resets`` (each reset alone in mid-stream, first access after
+       it), ``+test=register_map``; all in the ECO configuration's bench
+   * - E2
+     - Replacing the read data bits' fan-in cones removes 1.0 multiplexer cells, and a
+       resized 1.0 cell that the legalizer moves fails ``[frozen]`` placement.
+     - serious
+     - The address-3 term enters each read data register through a new OR gate in
+       front of the 1.0 logic. No 1.0 cell is resized, and every 1.0 cell is held in
+       place through repair and legalization.
+     - ECO sign-off ``frozen``: 118 cells added, 0 removed, 0 resized, 0 moved
+   * - E3
+     - A new flop below a register bank's clock gate clocks only when that bank is
+       enabled, and a new clock gate is a clock-tree cell that ``except`` does not name.
+     - serious
+     - The eight flops are not clock-gated and hang on ``clknet_leaf_20_clk``, a
+       ``clk`` leaf below no clock gate.
+     - ECO sign-off ``frozen`` (clock tree, the eight flops under ``except``),
+       ``equiv`` and ``gatesim``
+   * - E4
+     - No timing repair after the edit, beside the worst flat hold path (+1.8 ps into
+       ``u_register_port.access_data[4]`` behind ``u_access_gate``).
+     - serious
+     - Setup and hold repair on new cells only, at SS and FF with the flow's margins,
+       on sign-off's parasitics; no new sink on ``u_access_gate``'s leaf
+       (``clknet_leaf_7_clk``).
+     - ECO sign-off ``slack``; ``make own-checks-eco`` (flat timing)
+   * - E5
+     - CI ran only the 1.0 configurations, so a change to the patch alone passed, and a
+       thirteenth bench run would fail ``design``.
+     - serious
+     - CI applies the patches and runs the ECO configuration's function group and
+       ``--early`` on the resynthesized top; the new tests sit in the existing runs.
+     - ``make ci`` (``ci_eco_function``, ``ci_eco_early``)
+   * - E6
+     - The scan flip-flop has only an inverting output, so an odd number of new flops
+       in a chain flips its inversion, and the integration notes would give the wrong
+       length and polarity.
+     - lesser
+     - All eight flops in one chain, chain 7, in front of
+       ``u_phase_sequencer.strobe``; the notes' scan table is rewritten for 1.1.
+     - ``make own-checks-eco`` (scan flush: chain 7 of 3,216, not inverted)

@@ -181,6 +181,11 @@ a core reset.
      - ``STATUS``
      - read
      - strobe count and next step
+   * - ``0x0003``
+     - ``LANE_STATUS``
+     - read, write one to clear
+     - lanes that have carried data; present from release 1.1, and reads return 0 in
+       release 1.0
    * - ``0x1000`` to ``0x11FF``
      - ``CONFIG``
      - write
@@ -224,6 +229,26 @@ a core reset.
    * - 18:16
      - ``next_step``
      - the step that the next strobe takes
+
+.. list-table:: ``LANE_STATUS`` (release 1.1)
+   :header-rows: 1
+
+   * - bits
+     - field
+     - set at a ``clk`` edge that ends a cycle in which
+   * - 3:0
+     - ``ingress_seen``
+     - ingress lane ``k``'s register holds a taken sample, whatever ``ingress_select``
+       is, so one edge after the edge that took the sample
+   * - 11:8
+     - ``egress_seen``
+     - ``out_valid[k]`` is high
+
+A write performed at edge ``P`` clears at ``P`` each bit whose write-data bit is 1. A
+bit that is set and cleared at the same edge stays set. A read performed at ``P``
+returns the bits as they stand before ``P``'s own sets and clears, as a ``STATUS`` read
+does. A core reset clears every bit at each edge at which the core is in reset, and no
+bit is set at such an edge. A register-port reset alone leaves the bits as they are.
 
 A ``CONFIG`` address is ``0x1000 + 64 t + 16 s + w``, for tile ``t`` (``4 x row + column``),
 shadow ``s`` and context word ``w``. Writes to words 3 to 15 and to shadow 3 are ignored.
@@ -447,6 +472,21 @@ Collisions
      - the access is lost; no partial write takes place
    * - request raised at the first ``clk_rp`` edge after the register-port reset
      - taken once the core's acknowledge from before the reset has cleared
+   * - samples taken at ``E0 + 5`` (release 1.1)
+     - their ``ingress_seen`` bits set at ``E0 + 6``: a ``LANE_STATUS`` read performed at
+       ``E0 + 6`` returns 0 for them and one performed at ``E0 + 7`` returns them set
+   * - ``LANE_STATUS`` bit set and cleared at the same edge
+     - stays set
+   * - ``LANE_STATUS`` bit cleared at ``P`` and set at ``P + 1``
+     - 0 after ``P``, set again after ``P + 1``
+   * - ``LANE_STATUS`` bit set at ``P`` and cleared at ``P + 1``
+     - set after ``P``, 0 after ``P + 1``
+   * - core reset while lanes carry data
+     - ``LANE_STATUS`` is 0 from the first edge in reset to ``E0 + 5``; a read shows only
+       the lanes that took samples from ``E0 + 5`` on, one edge or more before the read
+       is performed
+   * - register-port reset while lanes carry data
+     - ``LANE_STATUS`` keeps its bits, and the first access after the reset returns them
    * - 256 accumulations of the largest term
      - the accumulator wraps to -2^39, and the result has the wrong sign (-32768 for a
        shift of 24 or less); 255 terms never wrap

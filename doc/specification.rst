@@ -435,6 +435,18 @@ registered: it is high after an edge at which both the request level and the
 synchronized acknowledge were high. The edge at which ``rp_ack`` rises also loads
 ``rp_rdata`` from the read data register.
 
+From release 1.1 the ``clk`` side also holds ``LANE_STATUS`` in eight flip-flops of
+``cgra_lane_status``, inside the register port. Their sources are the ingress lane
+registers' valid bits and the egress ``out_valid`` registers. A bit is set at an edge
+that ends a cycle in which its source is high, and a write performed at that edge
+clears it where the write data has a 1. A set wins over a clear at the same edge. With
+samples taken at ``E0 + 5``, the lane registers hold them in the cycle that ends at
+``E0 + 6``, so their bits set at ``E0 + 6``: a read performed at ``E0 + 6`` returns 0 for
+them and one performed at ``E0 + 7`` returns them set. The read term of address
+``0x0003`` enters the read data register through an OR gate in front of the 1.0 read
+multiplexer. The flip-flops are not clock-gated, because under traffic they would be
+enabled on almost every cycle.
+
 Clocks
 ------
 
@@ -501,8 +513,9 @@ for at least two ``clk`` edges.
 
 While the core is in reset, ingress samples are dropped and not counted as accepted,
 egress valids are low, strobes are ignored and the register port starts no access.
-A core reset clears the contexts, the PEs, the links, ``LANE_CONTROL``, ``SEQUENCE``
-and ``STATUS``, and stops any access in progress. The first edge at which the
+A core reset clears the contexts, the PEs, the links, ``LANE_CONTROL``, ``SEQUENCE``,
+``STATUS`` and, from release 1.1, ``LANE_STATUS``, and stops any access in progress.
+No ``LANE_STATUS`` bit is set at an edge at which the core is in reset. The first edge at which the
 registers are reset still performs an access that reaches it and sets the acknowledge
 level: a read returns the value from before the reset, and a write is lost to the
 reset, which clears its target at the same edge. Later edges in reset perform nothing. An access that the core acknowledged
