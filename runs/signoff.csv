@@ -20,6 +20,27 @@ boiro_cgra,setup_slack_ns,0.137646
 boiro_cgra,synth_cells,2068
 boiro_cgra,timed_endpoints,6474
 boiro_cgra,wire_length_um,106352
+boiro_cgra_lane_status,bench_cycles,3999
+boiro_cgra_lane_status,bench_lost_samples,0
+boiro_cgra_lane_status,bench_macs_per_cycle,32
+boiro_cgra_lane_status,bench_passthrough_cycles,5
+boiro_cgra_lane_status,bench_peak_end_ns,3613.73
+boiro_cgra_lane_status,bench_peak_start_ns,1752.1
+boiro_cgra_lane_status,bench_samples_in_per_cycle,4
+boiro_cgra_lane_status,bench_samples_out_per_cycle,4
+boiro_cgra_lane_status,cell_area_um2,762.694
+boiro_cgra_lane_status,core_area_um2,43521
+boiro_cgra_lane_status,die_area_um2,44481.8
+boiro_cgra_lane_status,excepted_endpoints,296
+boiro_cgra_lane_status,exceptions,14
+boiro_cgra_lane_status,hold_slack_ns,0.011694
+boiro_cgra_lane_status,max_delays_ns,0.909
+boiro_cgra_lane_status,period_ns,0.909
+boiro_cgra_lane_status,power_mw,79.7453
+boiro_cgra_lane_status,setup_slack_ns,0.137452
+boiro_cgra_lane_status,synth_cells,2134
+boiro_cgra_lane_status,timed_endpoints,6506
+boiro_cgra_lane_status,wire_length_um,108421
 boiro_tile,bench_cycles,3999
 boiro_tile,bench_lost_samples,0
 boiro_tile,bench_macs_per_cycle,32
