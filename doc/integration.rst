@@ -5,15 +5,20 @@ Boiro-CGRA integration notes
 instances, delivered as a single block of 297.378 x 149.58 um for a chip that carries
 four of them. The chip team places it as a macro, feeds its supplies from the bumps
 directly above it, drives its two clocks and two resets, and times its ports against the
-budgets below. Every figure here comes from the release run of release 1.0 (run record
-Release 1.0), unless the text names another run.
+budgets below. These notes are for release 1.1, whose top is the routed 1.0 top with
+the lane status ECO (run record Lane status ECO) and whose tile is that of release 1.0.
+Every figure here comes from the release run of release 1.1 (run record Release 1.1),
+unless the text names another run.
 
 Hand-off set
 ------------
 
-``make handoff`` builds the set into ``build/handoff/`` from the signed-off layouts and
-sign-off's extraction. It refuses to run unless both whole sign-off runs passed.
-``MANIFEST.sha256`` lists every file with its checksum.
+``make handoff`` builds the set of release 1.1 into ``build/handoff/`` from the
+signed-off layouts of the ECO top and the 1.0 tile and from sign-off's extraction. It
+refuses to run unless both whole sign-off runs passed. ``boiro_cgra/RELEASE`` names the
+release and the sign-off run of the top, and ``MANIFEST.sha256`` lists every file with
+its checksum. ``make handoff HANDOFF_RELEASE=1.0`` builds the set of release 1.0.1 from
+the 1.0 top instead.
 
 .. list-table::
    :header-rows: 1
@@ -79,7 +84,7 @@ apply to the block's own netlist and SPEF, not to the chip.
 ``make handoff-read`` reads the top's views as the chip team does: the abstract in a
 scratch session of the placer and the timing models in one of the timer, with four
 arrays in a scratch chip netlist (``tests/cases/soc_four_arrays.v``). What it read is in
-the run record Release 1.0.
+the run record Release 1.1.
 
 Outline, pins and layers
 ------------------------
@@ -190,11 +195,11 @@ and the top's own registers there.
      - skew across the array (ps)
    * - SS
      - 292.1 to 324.8
-     - 304.3 to 346.0
+     - 304.5 to 346.0
      - 53.9
    * - FF
      - 167.7 to 190.6
-     - 170.3 to 199.7
+     - 170.4 to 199.7
      - 32.0
 
 The figures are late arrivals from the flat timing of both levels with sign-off's
@@ -249,6 +254,48 @@ yet acknowledged is served again after the reset. A write that the core has star
 completes across a register-port reset; one that it has not started is lost. The
 specification's section Resets gives the full rules.
 
+Registers
+---------
+
+The register port is reached over ``rp_*`` on ``clk_rp`` with a four-phase request and
+acknowledge. Addresses count 32-bit registers, and reads of unused addresses and bits
+return 0. The interface document gives every field and the outcome of each collision.
+
+.. list-table:: Register map of release 1.1
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - contents
+   * - ``0x0000``
+     - ``LANE_CONTROL``
+     - read, write
+     - ingress selects (3:0), egress enables (11:8)
+   * - ``0x0001``
+     - ``SEQUENCE``
+     - read, write
+     - shadow code of each of the eight steps (15:0), last step (18:16)
+   * - ``0x0002``
+     - ``STATUS``
+     - read
+     - strobe count (15:0), next step (18:16)
+   * - ``0x0003``
+     - ``LANE_STATUS``
+     - read, write one to clear
+     - ``ingress_seen`` (3:0), ``egress_seen`` (11:8); new in release 1.1, read as 0 in
+       release 1.0
+   * - ``0x1000`` to ``0x11FF``
+     - ``CONFIG``
+     - write
+     - one context word of one shadow of one tile
+
+``LANE_STATUS`` shows at bring-up which stream lanes have carried data. Bit ``k`` of
+``ingress_seen`` sets one edge after ingress lane ``k`` takes a sample, whatever its
+select, and bit ``k`` of ``egress_seen`` at the edge that ends a cycle in which
+``out_valid[k]`` is high. A write of ones clears them, a set wins over a clear at the
+same edge, a core reset clears them and a register-port reset leaves them.
+
 Scan
 ----
 
@@ -265,10 +312,10 @@ Every flip-flop is a scan flip-flop. The chains shift at 100 MHz on both clocks,
      - out
    * - 0 to 7
      - ``clk``
-     - ``scan_in[k]``, 94 of the top's registers (87 for chain 1), the four chains of
-       tile ``k`` (``u_tile_r0_c0`` to ``u_tile_r0_c3`` for 0 to 3, ``u_tile_r1_c0`` to
-       ``u_tile_r1_c3`` for 4 to 7), ``scan_out[k]``
-     - 3,208 (chain 1: 3,201)
+     - ``scan_in[k]``, 94 of the top's registers (87 for chain 1, 102 for chain 7), the
+       four chains of tile ``k`` (``u_tile_r0_c0`` to ``u_tile_r0_c3`` for 0 to 3,
+       ``u_tile_r1_c0`` to ``u_tile_r1_c3`` for 4 to 7), ``scan_out[k]``
+     - 3,208 (chain 1: 3,201; chain 7: 3,216)
      - chain 1 inverted
    * - 8
      - ``clk_rp``
@@ -279,7 +326,9 @@ Every flip-flop is a scan flip-flop. The chains shift at 100 MHz on both clocks,
 The lengths and inversions are those seen in the scan flush of the final netlists
 (``make scan-shift-cgra``): a pattern shifted in comes out after exactly that many
 cycles. The scan flip-flops have only an inverting output, so a chain inverts where it
-passes an odd number of them.
+passes an odd number of them. Release 1.1 put the eight ``LANE_STATUS`` flip-flops into
+chain 7, in front of ``u_phase_sequencer.strobe``, so that chain grew from 3,208 to
+3,216 and kept its polarity.
 
 ``scan_en`` changes only while both clocks run at the test rate. It has up to 3,000 ps
 of input delay after the mean clock arrival (0.3 of 10 ns) and none at minimum. In mode
@@ -346,7 +395,7 @@ propagated and no external delay, the timer's reading of the models gives:
      - FF
    * - ``in_data``
      - latest arrival for the next edge; hold after the edge
-     - 972.4; 188.5
+     - 972.4; 188.6
      - 973.1; 124.6
    * - ``in_valid``
      - latest arrival; hold
@@ -354,24 +403,30 @@ propagated and no external delay, the timer's reading of the models gives:
      - 981.1; 131.3
    * - ``phase_strobe``
      - latest arrival; hold
-     - 1,044.1; 202.7
-     - 995.4; 127.4
+     - 1,053.4; 213.8
+     - 1,000.1; 133.5
    * - ``rp_req``, ``rp_we``, ``rp_addr``, ``rp_wdata``
      - latest arrival; hold
-     - 3,856.1; 46.6
-     - 3,929.7; 32.4
+     - 3,850.0; 46.9
+     - 3,927.1; 32.6
    * - ``out_data``
      - clock to output, latest; earliest
-     - 430.3; 372.0
+     - 430.9; 372.0
      - 237.5; 209.6
    * - ``out_valid``
      - clock to output, latest; earliest
-     - 385.5; 362.0
-     - 216.1; 204.5
+     - 405.4; 379.7
+     - 226.1; 214.4
    * - ``rp_ack``, ``rp_rdata``
      - clock to output, latest; earliest
-     - 233.5; 204.7
-     - 123.3; 109.9
+     - 235.0; 205.0
+     - 124.0; 110.0
+
+Against release 1.0, ``out_valid`` leaves 20 ps later at SS, because each
+``out_valid`` register also drives a buffer towards ``LANE_STATUS``, and
+``phase_strobe`` needs 11 ps more hold at SS, because its register shares the clock
+leaf that took the eight new flip-flops. Both stay inside the port budgets, which
+sign-off checks.
 
 The reading leaves 16 ports without an arc in mode ``func``: ``scan_en``, held at 0;
 ``rst_n`` and ``rst_rp_n``, which the block bounds by ``set_max_delay`` alone and a
@@ -395,5 +450,7 @@ What was not checked
 - The sample half of the test of the first cycle after a core reset is seen only in the
   model's count, and one tile-level mutant (bit 6 of the active context's reset value)
   cannot be seen at the top's ports.
-- The array has 126,077 placed instances against the plan's estimate of about 205,000.
+- The array has 126,414 placed instances against the plan's estimate of about 205,000.
+- Release 1.1's ECO was checked by the sign-off command and the project's own checks on
+  the ECO top. It was not compared with a top built from the patched RTL from scratch.
   The specification's section Size gives the counts.

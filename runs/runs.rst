@@ -190,3 +190,13 @@ before global routing. The record of each run gives its cause and what followed.
      - 0
      - tile 2,222; top 751 of own cells and 29,788 of tiles
      - :doc:`release-1.0.1`
+   * - lane status ECO on the routed 1.0 top, whole sign-off of the ECO top
+     - ``boiro_cgra``
+     - ECO routed, whole sign-off PASS, own checks pass
+     - +137.5
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - top 762.7 of own cells (118 added) and 29,788 of tiles
+     - :doc:`eco-lane-status`
