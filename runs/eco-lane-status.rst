@@ -155,11 +155,36 @@ Own checks on the ECO top
   pass: VSS worst drop 11.14 mV, 1.77% against 3.0%
   pass boiro_cgra: 6692 instances (L 1467, R 4853, SL 372), SLVT 5.6% against 28%
 
+CI
+--
+
+``make ci`` applies the patches, resynthesizes the patched top and runs the ECO
+configuration's function group and ``--early`` on that netlist, besides the 1.0
+checks. A trial of ``.ci/run`` on a clean clone of 22e5e1f, with an empty environment
+and a home folder that does not exist, passed in 16 min 55 s::
+
+  signoff run signoff/boiro_cgra_lane_status.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_eco_function
+  PASS  bench        16 of 16 items passed, 151 s
+  PASS  coverage     3 of 3 items passed, 160 s
+  PASS  mutants      2 of 2 items passed, 425 s
+  signoff run signoff/boiro_cgra_lane_status.toml --early build/eco/lane_status/synth/boiro_cgra.v -D tile_views=build/boiro_tile -j 8 --out build/signoff/ci_eco_early
+  PASS  exceptions   3 of 3 items passed, 17 s
+  PASS  constrained  19 of 19 items passed, 17 s
+  PASS  sdc          21 of 21 items passed, 18 s
+
+The bench's new checks sit in its existing runs ``register_map``, ``collisions``,
+``resets`` and ``first_cycle``, so it still holds twelve. Coverage is 320 of 320 lines
+and 78 of 78 branches. The mutant draw put one mutant into ``cgra_lane_status``
+(``status_write`` held at 1), which ``collisions`` caught.
+
 Not checked
 -----------
 
 - The ECO was not repeated from a 1.0 database other than this build's; the clean
   clone of the release rebuilds it and repeats every figure.
 - The four-state run does not read ``LANE_STATUS``; the bench and gate simulation do.
+- The mutant draw reaches the new module with one mutant. Further faulty copies of the
+  module were run once by hand against the bench while it was written, outside the
+  repository; they are not kept, so they count for nothing here.
 - The scan flush checks length and inversion of chain 7, not which clock each new flop
   takes. The clock of each is in ``build/eco/lane_status/eco.rpt``.

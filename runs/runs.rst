@@ -200,3 +200,14 @@ before global routing. The record of each run gives its cause and what followed.
      - 0
      - top 762.7 of own cells (118 added) and 29,788 of tiles
      - :doc:`eco-lane-status`
+   * - release 1.1, ``make signoff`` and ``--release`` from a clean clone of 22e5e1f
+     - both, ECO top
+     - whole sign-off of tile, 1.0 top and ECO top, own checks of both tops and release
+       sign-off, PASS
+     - tile +26.1, 1.0 top +137.6, ECO top +137.5
+     - 0
+     - tile +8.3, 1.0 top +12.2, ECO top +11.7
+     - 0
+     - 0
+     - tile 2,222; ECO top 762.7 of own cells and 29,788 of tiles
+     - :doc:`release-1.1`
