@@ -221,7 +221,7 @@ Release 1.1, lane status ECO
      - serious
      - Setup and hold repair on new cells only, at SS and FF with the flow's margins,
        on sign-off's parasitics; no new sink on ``u_access_gate``'s leaf
-       (``clknet_leaf_7_clk``).
+       (``clknet_leaf_7_clk``). Flat hold on that path is +1.3 ps on the ECO top.
      - ECO sign-off ``slack``; ``make own-checks-eco`` (flat timing)
    * - E5
      - CI ran only the 1.0 configurations, so a change to the patch alone passed, and a

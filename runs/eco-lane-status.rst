@@ -136,8 +136,9 @@ The worst new path has +257.7 ps of setup at SS on the ECO's global-route estima
 from ``access_address[9]`` through the address decode into
 ``ingress_seen[3]``. Flat hold at SS lost 0.5 ps on the path that was already the
 worst, from ``scan_in[5]`` into ``access_data[4]``'s scan pin behind ``u_access_gate``.
-The ECO put no sink on that gate's leaf, and the path's cells are unchanged; the loss
-comes from the extraction of the wires routed beside it.
+The ECO put no sink on that gate's leaf, and the path's cells are unchanged. The loss
+was not traced further and is taken to come from the extraction of the wires routed
+beside it.
 
 Own checks on the ECO top
 -------------------------
