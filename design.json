@@ -15,6 +15,7 @@
     "rtl/top/cgra_channel_stage.sv",
     "rtl/top/cgra_ingress.sv",
     "rtl/top/cgra_egress.sv",
+    "rtl/top/cgra_lane_status.sv",
     "rtl/top/cgra_register_port.sv",
     "rtl/top/cgra_context_loader.sv",
     "rtl/top/cgra_phase_sequencer.sv",

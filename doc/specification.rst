@@ -735,3 +735,16 @@ had assumed about 4,400 flip-flops and 19,600 logic cells in a tile. The counts 
 correct it: a placed tile holds about 12,700 instances, and the array about 111,000
 before clock trees and repair. The tile's side follows from its own cell area: 61.02 um
 at 58% utilization of the scan-inserted cells, against the 75 to 90 um first quoted.
+
+RTL freeze
+----------
+
+The RTL was frozen for release 1.0 at commit d782582. A later change to ``rtl/`` needs a
+reason from a report, a review or a failing test.
+
+Release 1.2 changes the RTL once: it takes in the register ``LANE_STATUS`` (interface
+document, section Register map), which release 1.1 added to the routed 1.0 top by an
+ECO. The base of release 1.2 is built again from the RTL, so the function that release
+1.1 carries in its layout now stands in ``rtl/``, ``model/`` and ``tb/`` as the ECO's
+patches gave it, with no other change. Spare cells are not in the RTL: the layout flow
+adds them (section Spare cells).

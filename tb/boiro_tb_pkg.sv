@@ -69,6 +69,10 @@ package boiro_tb_pkg;
     return {20'd0, egress, 4'd0, ingress};
   endfunction
 
+  function automatic logic [31:0] lane_status(logic [3:0] ingress, logic [3:0] egress);
+    return {20'd0, egress, 4'd0, ingress};
+  endfunction
+
   function automatic logic [31:0] sequence_word(logic [1:0] step_shadow[8], int last_step);
     logic [31:0] word;
     word = '0;

@@ -59,6 +59,7 @@ package boiro_pkg;
   localparam logic [15:0] ADDR_LANE_CONTROL = 16'h0000;
   localparam logic [15:0] ADDR_SEQUENCE = 16'h0001;
   localparam logic [15:0] ADDR_STATUS = 16'h0002;
+  localparam logic [15:0] ADDR_LANE_STATUS = 16'h0003;
   localparam logic [15:0] ADDR_CONFIG_BASE = 16'h1000;
   localparam logic [15:0] ADDR_CONFIG_LAST = 16'h11FF;
 

@@ -49,6 +49,7 @@ module boiro_cgra
 
   logic [LANES-1:0]                 ingress_link_valid;
   logic [LANES-1:0][WORD_WIDTH-1:0] ingress_link_data;
+  logic [LANES-1:0]                 ingress_lane_valid;
   logic [LANES-1:0]                 ingress_tile_valid;
   logic [LANES-1:0][WORD_WIDTH-1:0] ingress_tile_data;
   logic [LANES-1:0]                 egress_link_valid;
@@ -117,6 +118,8 @@ module boiro_cgra
     .rp_rdata       (rp_rdata),
     .strobe_count   (strobe_count),
     .next_step      (next_step),
+    .ingress_valid  (ingress_lane_valid),
+    .egress_valid   (out_valid),
     .ingress_select (ingress_select),
     .egress_enable  (egress_enable),
     .step_shadow    (step_shadow),
@@ -160,6 +163,7 @@ module boiro_cgra
     .ingress_select (ingress_select),
     .link_valid     (ingress_link_valid),
     .link_data      (ingress_link_data),
+    .lane_valid     (ingress_lane_valid),
     .tile_valid     (ingress_tile_valid),
     .tile_data      (ingress_tile_data)
   );

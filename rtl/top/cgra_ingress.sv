@@ -9,11 +9,11 @@ module cgra_ingress
   input  logic [LANES-1:0]                 ingress_select,
   input  logic [LANES-1:0]                 link_valid,
   input  logic [LANES-1:0][WORD_WIDTH-1:0] link_data,
+  output logic [LANES-1:0]                 lane_valid,
   output logic [LANES-1:0]                 tile_valid,
   output logic [LANES-1:0][WORD_WIDTH-1:0] tile_data
 );
 
-  logic [LANES-1:0] lane_valid;
   logic [LANES-1:0] lane_clock;
 
   // lane registers

@@ -14,6 +14,8 @@ module cgra_register_port
   output logic [WORD_WIDTH-1:0] rp_rdata,
   input  logic [15:0]           strobe_count,
   input  logic [2:0]            next_step,
+  input  logic [LANES-1:0]      ingress_valid,
+  input  logic [LANES-1:0]      egress_valid,
   output logic [LANES-1:0]      ingress_select,
   output logic [LANES-1:0]      egress_enable,
   output logic [15:0]           step_shadow,
@@ -48,6 +50,7 @@ module cgra_register_port
   logic                  read_clock;
   logic [READ_WIDTH-1:0] read_value;
   logic [READ_WIDTH-1:0] read_data;
+  logic [READ_WIDTH-1:0] lane_status_value;
   logic                  lane_control_load;
   logic                  lane_control_clock;
   logic                  sequence_load;
@@ -202,6 +205,19 @@ module cgra_register_port
     endcase
   end
 
+  cgra_lane_status #(
+    .READ_WIDTH (READ_WIDTH)
+  ) u_lane_status (
+    .clk            (clk),
+    .core_reset     (core_reset),
+    .ingress_valid  (ingress_valid),
+    .egress_valid   (egress_valid),
+    .write_perform  (write_perform),
+    .access_address (access_address),
+    .access_data    (access_data),
+    .read_value     (lane_status_value)
+  );
+
   assign read_perform = access_perform & ~access_write;
 
   clock_gate u_read_gate (
@@ -212,7 +228,7 @@ module cgra_register_port
   );
 
   always_ff @(posedge read_clock) begin
-    read_data <= read_value;
+    read_data <= read_value | lane_status_value;
   end
 
 endmodule
