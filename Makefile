@@ -285,7 +285,6 @@ clean-tile:
 
 # top level
 include $(ROOT)/flow/boiro_cgra/rules.mk
-include $(ROOT)/eco/lane_status/rules.mk
 
 # placed instances of each level, against the specification's sizes
 .PHONY: count picture ci
@@ -309,9 +308,8 @@ ir-images: ir-maps
 	cp $(BUILD)/own/ir_maps/VDD_drop.png $(ROOT)/doc/images/ir_drop_vdd.png
 	cp $(BUILD)/own/ir_maps/VSS_drop.png $(ROOT)/doc/images/ir_drop_vss.png
 
-# the whole sign-off: every level rebuilt to GDS, the 1.0 top and the lane
-# status ECO on it, the sign-off command on each, then the project's own
-# checks on both tops, which also draw the IR maps; every
+# the whole sign-off: both levels rebuilt to GDS, the sign-off command on
+# each, then the project's own checks, which also draw the IR maps; every
 # step runs even after one fails, and the target fails at the end if any did
 .PHONY: signoff handoff
 signoff:
@@ -320,10 +318,7 @@ signoff:
 	signoff run signoff/boiro_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/boiro_tile_full || status=1; \
 	$(MAKE) --no-print-directory final-cgra || status=1; \
 	signoff run signoff/boiro_cgra.toml -j $(SIGNOFF_JOBS) --out build/signoff/boiro_cgra_full || status=1; \
-	$(MAKE) --no-print-directory eco-gds || status=1; \
-	signoff run signoff/boiro_cgra_lane_status.toml -j $(SIGNOFF_JOBS) --out build/signoff/boiro_cgra_lane_status_full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory own-checks-eco || status=1; \
 	[ $$status = 0 ] || echo "make signoff: a step above failed"; \
 	exit $$status
 
@@ -342,19 +337,11 @@ pin-orders:
 # maps. MANIFEST.sha256 lists every file.
 HANDOFF = $(BUILD)/handoff
 HANDOFF_TILE_RUN = $(BUILD)/signoff/boiro_tile_full
-# release 1.1 by default; HANDOFF_RELEASE=1.0 builds the set of the 1.0 top
-HANDOFF_RELEASE ?= 1.1
-ifeq ($(HANDOFF_RELEASE),1.0)
+HANDOFF_RELEASE = 1.2
 HANDOFF_CGRA_RUN = $(BUILD)/signoff/boiro_cgra_full
 HANDOFF_CGRA_GDS = $(CGRA_GDS)
 HANDOFF_CGRA_DB = $(CGRA_BUILD)/final.odb
 HANDOFF_OWN = $(BUILD)/own
-else
-HANDOFF_CGRA_RUN = $(ECO_SIGNOFF_RUN)
-HANDOFF_CGRA_GDS = $(ECO_GDS)
-HANDOFF_CGRA_DB = $(ECO_BUILD)/final.odb
-HANDOFF_OWN = $(ECO_OWN_BUILD)
-endif
 HANDOFF_VIEWS = $(ROOT)/flow/scripts/write_handoff_views.tcl
 handoff_corner_libs = $(strip $(if $(filter slow,$(1)),$(SYNTH_LIBS),$(subst _SS_,$(if $(filter fast,$(1)),_FF_,_TT_),$(SYNTH_LIBS))))
 handoff_spef = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT)).spef
@@ -420,9 +407,8 @@ handoff-read:
 	done; exit $$status
 
 # continuous integration: the bench and its mutants at both levels, the tile
-# through placement with its checks and equivalence, the early sign-off of
-# both levels, and the lane status ECO's function checks and early sign-off
-# on its patched and resynthesized top
+# through placement with its checks and equivalence, and the early sign-off
+# of both levels
 SIGNOFF_JOBS ?= 8
 ci:
 	signoff run signoff/boiro_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_tile_function
@@ -434,9 +420,6 @@ ci:
 	signoff run signoff/boiro_tile.toml --early build/boiro_tile/placed.def -j $(SIGNOFF_JOBS) --out build/signoff/ci_tile_early
 	$(MAKE) --no-print-directory abstract-tile synth-cgra
 	signoff run signoff/boiro_cgra.toml --early build/boiro_cgra/synth/boiro_cgra.v -D tile_views=build/boiro_tile -j $(SIGNOFF_JOBS) --out build/signoff/ci_cgra_early
-	$(MAKE) --no-print-directory eco-synth
-	signoff run signoff/boiro_cgra_lane_status.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_eco_function
-	signoff run signoff/boiro_cgra_lane_status.toml --early build/eco/lane_status/synth/boiro_cgra.v -D tile_views=build/boiro_tile -j $(SIGNOFF_JOBS) --out build/signoff/ci_eco_early
 
 # own checks of the sign-off
 -include $(ROOT)/tools/own_checks.mk
