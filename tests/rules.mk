@@ -6,7 +6,7 @@ OWN_CGRA_RUN ?= $(BUILD)/signoff/boiro_cgra_full
 .PHONY: own-checks scan-shift-tile scan-shift-cgra four-state flat-timing ir-maps ir-maps-case slvt own-netlists
 
 own-checks:
-	@status=0; for check in scan-shift-tile scan-shift-cgra four-state flat-timing ir-maps-case ir-maps slvt; do \
+	@status=0; for check in scan-shift-tile scan-shift-cgra four-state flat-timing ir-maps-case ir-maps slvt check-spares; do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAIL: $$check"; status=1; }; \
 	done; exit $$status
 
@@ -49,11 +49,12 @@ scan_shift = mkdir -p $(SCAN_BUILD)/$(1) && \
   status=$$?; cat $(SCAN_BUILD)/$(1)/scan_shift.log; exit $$status
 
 scan-shift-tile: $(OWN_CELLS) own-netlists
-	@$(call scan_shift,tile,--top boiro_tile --chains 4 --netlist $(OWN_TILE_NETLIST))
+	@$(call scan_shift,tile,--top boiro_tile --chains 4 --netlist $(OWN_TILE_NETLIST) --clocks clk clk clk clk)
 
 scan-shift-cgra: $(OWN_CELLS) own-netlists
 	@$(call scan_shift,cgra,--top boiro_cgra --chains 9 --netlist $(OWN_CGRA_NETLIST) \
-	  --tile-netlist $(OWN_TILE_NETLIST) --define SCAN_CGRA)
+	  --clocks clk clk clk clk clk clk clk clk clk_rp \
+	  --tile-netlist $(OWN_TILE_NETLIST) --tile-clocks clk clk clk clk --define SCAN_CGRA)
 
 # four-state reset: the RTL, the synthesized netlists and the last netlists
 # from X through both resets

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Trace each scan chain of a netlist and flush it in a simulation of the netlist."""
+"""Trace each scan chain of a netlist, check that its flops take the chain's clock, and
+flush it in a simulation of the netlist."""
 import argparse
 import os
 import re
@@ -11,6 +12,8 @@ from pathlib import Path
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|\S")
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
 SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL)")
+CLOCK_BUFFER = re.compile(r"^(BUF|HB|INV)")
+CLOCK_GATE = re.compile(r"^ICG")
 
 
 class Module:
@@ -20,6 +23,7 @@ class Module:
         self.widths = {}
         self.instances = {}
         self.loads = {}
+        self.drivers = {}
 
 
 def tokens(text):
@@ -106,7 +110,7 @@ def parse_instance(module, items):
 
 
 def connect(modules, module):
-    """Pin-bit to net maps of each instance, and the loads of each net."""
+    """Pin-bit to net maps of each instance, and the loads and drivers of each net."""
     bits = {}
     for name, (cell, pins) in module.instances.items():
         bit_map = {}
@@ -121,9 +125,71 @@ def connect(modules, module):
                     bit_map[f"{pin}[{len(nets) - 1 - offset}]"] = net
         bits[name] = (cell, bit_map)
         for pin, net in bit_map.items():
-            if pin.split("[")[0] not in OUTPUT_PINS:
+            base = pin.split("[")[0]
+            if base not in OUTPUT_PINS:
                 module.loads.setdefault(net, []).append((name, pin))
+            output = modules[cell].ports.get(base) == "output" if cell in modules else base in OUTPUT_PINS
+            if output:
+                module.drivers.setdefault(net, []).append((name, pin))
+    for port, direction in module.ports.items():
+        if direction == "input":
+            width = module.widths.get(port, 1)
+            for net in [port] if width == 1 else [f"{port}[{index}]" for index in range(width)]:
+                module.drivers.setdefault(net, []).append((None, net))
     return bits
+
+
+def clock_root(bits, module, net, cache):
+    """The input port at the root of a clock net, or None and the reason."""
+    path = []
+    result = None
+    while result is None:
+        if net is None:
+            result = (None, "an unconnected clock pin")
+        elif net in cache:
+            result = cache[net]
+        elif net in path:
+            result = (None, f"a loop through {net}")
+        else:
+            path.append(net)
+            drivers = module.drivers.get(net, [])
+            if len(drivers) != 1:
+                result = (None, f"{len(drivers)} drivers on {net}" if drivers else f"undriven net {net}")
+                continue
+            name, pin = drivers[0]
+            if name is None:
+                result = (net, None)
+                continue
+            cell, pin_map = bits[name]
+            if CLOCK_BUFFER.match(cell) and pin == "Y":
+                net = pin_map.get("A")
+            elif CLOCK_GATE.match(cell) and pin == "GCLK":
+                net = pin_map.get("CLK")
+            else:
+                result = (None, f"{net} driven by {name}/{pin} ({cell})")
+    for item in path:
+        cache[item] = result
+    return result
+
+
+def off_clock(bits, module, flops, clock, cache):
+    """Flops of a list whose CLK does not come from the port clock, with the reason."""
+    wrong = []
+    for flop in flops:
+        port, reason = clock_root(bits, module, bits[flop][1].get("CLK"), cache)
+        if port != clock:
+            wrong.append((flop, reason or f"on {port}"))
+    return wrong
+
+
+def clock_line(label, count, clock, wrong, detail=""):
+    if count and not wrong:
+        return f"pass: {label}, {count} flops on {clock}{detail}"
+    if not count:
+        return f"FAIL: {label}, no flops to check on {clock}"
+    shown = "; ".join(f"{name} {reason}" for name, reason, _ in wrong[:3])
+    more = f"; {len(wrong) - 3} more" if len(wrong) > 3 else ""
+    return f"FAIL: {label}, {sum(size for _, _, size in wrong)} of {count} flops not on {clock}: {shown}{more}"
 
 
 def successors(module, bits, tile_module, net, depth=0):
@@ -165,6 +231,7 @@ def trace(modules, top, tile_chains, tile_name, chains):
         parity = 0
         ending = "nothing"
         seen = set()
+        members = []
         while True:
             found = successors(module, bits, tile_module, net)
             if len(found) != 1:
@@ -180,6 +247,7 @@ def trace(modules, top, tile_chains, tile_name, chains):
                     ending = f"a loop at {item}"
                     break
                 seen.add(item)
+                members.append((item, None))
                 length += 1
                 net = out
             else:
@@ -189,13 +257,14 @@ def trace(modules, top, tile_chains, tile_name, chains):
                     ending = f"{item}/{out} off the tile's chains"
                     break
                 seen.add(key)
+                members.append(key)
                 tile_length, tile_parity = tile_chains[tile_chain]
                 length += tile_length
                 parity ^= tile_parity
                 net = bits[item][1].get(f"scan_out[{tile_chain}]")
         ok = ending == f"scan_out[{chain}]" and length > 0
-        results.append((chain, ok, length, parity, ending))
-    return results, flops, tiles
+        results.append((chain, ok, length, parity, ending, members))
+    return results, flops, tiles, bits
 
 
 def main():
@@ -205,6 +274,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--tile-netlist", help="the tile's netlist, for a top whose chains pass through tiles")
     parser.add_argument("--tile-chains", type=int, default=4)
+    parser.add_argument("--clocks", nargs="+", required=True, help="each chain's clock port, in chain order")
+    parser.add_argument("--tile-clocks", nargs="+", default=[], help="each tile chain's clock port")
     parser.add_argument("--cells", required=True, help="cell models")
     parser.add_argument("--bench", required=True)
     parser.add_argument("--define", action="append", default=[])
@@ -222,6 +293,15 @@ def main():
             print(f"FAIL: missing {path}")
             return 1
 
+    clocks = args.clocks
+    tile_clocks = args.tile_clocks
+    if len(clocks) != args.chains:
+        print(f"FAIL: {len(clocks)} clocks for {args.chains} chains")
+        return 1
+    if args.tile_netlist and len(tile_clocks) != args.tile_chains:
+        print(f"FAIL: {len(tile_clocks)} tile clocks for {args.tile_chains} tile chains")
+        return 1
+
     status = 0
     modules = parse(args.netlist)
     if args.top not in modules:
@@ -237,17 +317,26 @@ def main():
             print(f"FAIL: no module {tile_name} in {args.tile_netlist}")
             return 1
         modules.update(tile_modules)
-        results, tile_flops, _ = trace(tile_modules, tile_name, {}, None, args.tile_chains)
-        for chain, ok, length, parity, ending in results:
+        results, tile_flops, _, tile_bits = trace(tile_modules, tile_name, {}, None, args.tile_chains)
+        tile_cache = {}
+        tile_wrong = {}
+        for chain, ok, length, parity, ending, members in results:
             if not ok:
                 print(f"FAIL: tile chain {chain} ends at {ending} after {length} elements")
                 status = 1
             tile_chains[chain] = (length, parity)
+            wrong = off_clock(tile_bits, tile_modules[tile_name], [flop for flop, _ in members],
+                              tile_clocks[chain], tile_cache)
+            tile_wrong[chain] = len(wrong)
+            if wrong or not length:
+                print(clock_line(f"tile chain {chain}", length, tile_clocks[chain],
+                                 [(flop, reason, 1) for flop, reason in wrong]))
+                status = 1
 
-    results, flops, tiles = trace(modules, args.top, tile_chains, tile_name, args.chains)
+    results, flops, tiles, bits = trace(modules, args.top, tile_chains, tile_name, args.chains)
     plusargs = [f"+pattern={args.pattern}", f"+seed={args.seed}", "+from_x"]
     chained = 0
-    for chain, ok, length, parity, ending in results:
+    for chain, ok, length, parity, ending, _ in results:
         if ok:
             print(f"pass: trace of chain {chain}: {length} elements to {ending}, {'inverted' if parity else 'not inverted'}")
             plusargs += [f"+length{chain}={length}", f"+invert{chain}={parity}"]
@@ -261,6 +350,34 @@ def main():
           + (f", {tile_flops} in each of {len(tiles)} tiles)" if tiles else ")"))
     if verdict == "FAIL":
         status = 1
+
+    # clock of every chain element
+    cache = {}
+    for chain, ok, length, parity, ending, members in results:
+        clock = clocks[chain]
+        own = [flop for flop, tile_chain in members if tile_chain is None]
+        wrong = [(flop, reason, 1) for flop, reason in off_clock(bits, modules[args.top], own, clock, cache)]
+        passes = {}
+        pins = {}
+        for item, tile_chain in members:
+            if tile_chain is None:
+                continue
+            size = tile_chains[tile_chain][0]
+            passes[item] = passes.get(item, 0) + size
+            pin = tile_clocks[tile_chain]
+            port, reason = clock_root(bits, modules[args.top], bits[item][1].get(pin), cache)
+            if port != clock:
+                key = (f"{item}/{pin}", reason or f"on {port}")
+                pins[key] = pins.get(key, 0) + size
+            elif tile_wrong[tile_chain]:
+                wrong.append((f"{item} tile chain {tile_chain}", f"off {pin} inside the tile", tile_wrong[tile_chain]))
+        wrong += [(name, reason, size) for (name, reason), size in pins.items()]
+        detail = "".join(f", {count} in {item}" for item, count in passes.items())
+        detail = f" ({len(own)} at {args.top}{detail})" if passes else ""
+        line = clock_line(f"chain {chain}", length, clock, wrong, detail)
+        print(line)
+        if line.startswith("FAIL"):
+            status = 1
 
     # simulation of the netlist
     work = Path(args.work)
