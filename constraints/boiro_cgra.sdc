@@ -92,6 +92,15 @@ set_input_delay {*}$on_rp -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$on_rp -max [expr {0.4 * $rp_period}] [get_ports {scan_out[8]}]
 set_output_delay {*}$on_rp -min 0 [get_ports {scan_out[8]}]
 
+# Across the array the mean arrival of clk is the tiles' registers, about 20 ps
+# ahead of the top's own at SS, and that is where a chip counts these budgets
+# from. The flow therefore repairs hold on the clk inputs as if they arrived
+# 20 ps earlier. Sign-off and the modes keep the budget of 0.
+if {$top_mode eq "flow"} {
+  set_input_delay {*}$on_clk -min -20 [get_ports {in_valid* in_data* phase_strobe}]
+  set_input_delay {*}$on_clk -min -20 $clk_scan_in
+}
+
 # asynchronous resets, each bounded to one clk period
 # rst_n only reaches the clear pins of its synchronizer on clk
 set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
