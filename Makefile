@@ -78,7 +78,7 @@ TILE_FLOW_FILES = $(ROOT)/flow/boiro_tile/config.mk $(ROOT)/tools/tools.mk
 FLOORPLAN_FILES = $(addprefix $(ROOT)/flow/boiro_tile/,floorplan.tcl post_floorplan.tcl pdn.tcl) \
   $(addprefix $(ROOT)/flow/scripts/,scan_cells.tcl scan_swap.tcl regions.tcl)
 PLACE_FILES = $(addprefix $(ROOT)/flow/boiro_tile/,pins.tcl post_global_place_skip_io.tcl post_global_place.tcl) \
-  $(ROOT)/flow/scripts/scan_stitch.tcl
+  $(addprefix $(ROOT)/flow/scripts/,scan_stitch.tcl spares.tcl)
 
 $(TILE_FLOW_SDC): $(TILE_SDC_FILES)
 	mkdir -p $(dir $@)
@@ -119,6 +119,7 @@ cts-tile: place-tile
 	@$(IF_CHANGED) $(TILE_BUILD)/cts.sha256 \
 	  --set "$(LAYOUT_DONT_USE) $(TILE_CTS_SKEW)" \
 	  --in $(TILE_BUILD)/placed.odb $(TILE_FLOW_FILES) $(addprefix $(ROOT)/flow/boiro_tile/,pre_cts.tcl post_cts.tcl) \
+	    $(ROOT)/flow/scripts/spares.tcl \
 	  --out $(TILE_BUILD)/cts.def \
 	  -- $(MAKE) --no-print-directory do-cts-tile
 
@@ -294,12 +295,15 @@ count: place-tile place-cgra
 	@DESIGN_DB=$(CGRA_BUILD)/placed.odb LEVEL=boiro_cgra \
 	  $(call layout_run,$(ROOT)/flow/scripts/count_instances.tcl) 2>/dev/null | tail -1
 
-# the README's layout picture, drawn from the top's routed DEF
+# layout pictures of both routed levels, spare islands framed in red
 ASAP7_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
-PICTURE_LEFS = $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef \
-  $(foreach vt,L R SL,$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TILE_BUILD)/final/boiro_tile.lef
+PICTURE_CELL_LEFS = $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+PICTURE_LEFS = $(PICTURE_CELL_LEFS) $(TILE_BUILD)/final/boiro_tile.lef
 picture: final-cgra
-	LEFS='$(PICTURE_LEFS)' WIDTH=900 $(PYTHON_EXE) $(ROOT)/flow/scripts/picture.py \
+	LEFS='$(PICTURE_CELL_LEFS)' MARK_SPARES=1 WIDTH=700 $(PYTHON_EXE) $(ROOT)/flow/scripts/picture.py \
+	  $(TILE_BUILD)/final/6_final.def $(ROOT)/doc/images/boiro_tile_routed.png
+	LEFS='$(PICTURE_LEFS)' MARK_SPARES=1 WIDTH=900 $(PYTHON_EXE) $(ROOT)/flow/scripts/picture.py \
 	  $(CGRA_BUILD)/final.def $(ROOT)/doc/images/boiro_cgra_routed.png
 
 # the README's IR maps at 1.25 times the peak load, drawn by make ir-maps
@@ -407,14 +411,16 @@ handoff-read:
 	done; exit $$status
 
 # continuous integration: the bench and its mutants at both levels, the tile
-# through placement with its checks and equivalence, and the early sign-off
-# of both levels
+# through placement with its checks, spares and equivalence, and the early
+# sign-off of both levels
 SIGNOFF_JOBS ?= 8
 ci:
 	signoff run signoff/boiro_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_tile_function
 	signoff run signoff/boiro_cgra.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_cgra_function
 	$(MAKE) --no-print-directory place-tile
 	$(MAKE) --no-print-directory check-floorplan-tile
+	$(MAKE) --no-print-directory check-spares-case
+	$(MAKE) --no-print-directory check-spares-placed-tile
 	$(MAKE) --no-print-directory equivalence-tile
 	$(MAKE) --no-print-directory slvt-tile
 	signoff run signoff/boiro_tile.toml --early build/boiro_tile/placed.def -j $(SIGNOFF_JOBS) --out build/signoff/ci_tile_early
@@ -424,3 +430,4 @@ ci:
 # own checks of the sign-off
 -include $(ROOT)/tools/own_checks.mk
 include $(ROOT)/tests/rules.mk
+include $(ROOT)/flow/spares.mk

@@ -691,6 +691,102 @@ nine: eight on ``clk``, one for each tile, running through a share of the top's 
 registers and then the tile's four chains, and one on ``clk_rp``. No chain mixes clocks
 or ends on a synchronizer's first stage. Shift runs at 100 MHz on both clocks.
 
+Spare cells
+-----------
+
+Both levels carry spare cells for fixes in metal alone. They stand in islands, every
+island holds the same cells, all LVT, and the layout flow adds them after global
+placement. The RTL has none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per island
+     - instance names
+     - use in a metal-only change
+   * - ``SDFHx1``
+     - 2
+     - ``spare_N_dff_0``, ``spare_N_dff_1``
+     - one new register bit each
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - ``spare_N_nand_0``, ``_1``, ``spare_N_nor_0``, ``_1``
+     - decode, set and clear terms
+   * - ``INVx1``
+     - 2
+     - ``spare_N_inv_0``, ``_1``
+     - polarity
+   * - ``AND2x2``, ``OR2x2``
+     - 1 each
+     - ``spare_N_and``, ``spare_N_or``
+     - a merge in front of an existing register
+   * - ``XOR2x1``
+     - 1
+     - ``spare_N_xor``
+     - compare, toggle
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - ``spare_N_aoi``, ``spare_N_oai``
+     - a register bit with enable and synchronous clear
+   * - ``BUFx4``
+     - 2
+     - ``spare_N_buf_0``, ``_1``
+     - a long new net, or hold delay
+   * - ``TIELOx1``
+     - 1
+     - ``spare_N_tie``
+     - drives ``spare_N_tie_lo``, which holds every spare input of the island
+
+``N`` is the island's number. An island thus holds 15 spare cells and its tie cell, 16
+instances. Every gate input and each flip-flop's ``D`` is on the island's tie net, and
+gate outputs are left open. The spare flip-flops are sinks of ``clk`` on leaves below no
+clock gate, with ``SE`` on ``scan_en``, and they stand in the scan chains: each takes
+``SI`` from the element ahead of the nearest chain element and drives that element's scan
+input from ``QN``. Using one therefore changes only its ``D`` and ``QN`` nets. Spare
+gates, tie cells and tie nets are ``dont_touch``. The flip-flops are not, because the
+tree builder stops on a ``dont_touch`` sink. Every spare cell is held in place from the
+clock tree on, because the timing repair after the tree moves cells far.
+
+Every cell of a level except taps, fill, decap and the tiles must lie within a
+Manhattan distance of the nearest cell of a complete island: 16 um in the tile and 40 um
+at the top. The check measures from cell centre to cell centre, which overstates the
+distance.
+
+The tile has 16 islands on a 4 x 4 grid over its 58.86 um core, 14.7 um apart. A core
+corner lies 7.36 um from the nearest grid point in each direction, 14.7 um in all. The
+cells of an island are spread about 3.5 um along their rows either side of its point,
+so the rule holds with room for legalization.
+
+The top's own cells stand in three bands of full-width rows (south strip, centre
+channel and north strip) and in five channels between the tile columns and the die edge
+(west strip, three channels, east strip). The three bands alone would need 3 x 295 / 80,
+rounded up, that is 12 islands. The channels add the cells halfway up a tile row, 35.8
+to 36.4 um from the nearest band centre and up to 4.9 um off the channel's centre line.
+The top therefore has an island at each of the 15 crossings of a band and a channel,
+which the placement script finds from the rows. A point midway between two crossings
+lies 40.7 um from both, and the spread of the island's cells brings its nearest cell
+within 37 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - islands
+     - spare cells and ties
+     - share of the level's cells
+     - rule
+   * - ``boiro_tile``
+     - 16
+     - 256
+     - 1.8%
+     - 16 um
+   * - ``boiro_cgra``
+     - 15
+     - 240
+     - 3.3% of its own
+     - 40 um
+
 Size
 ----
 

@@ -75,6 +75,29 @@ failed as it should. The inputs were scratch copies outside the repository.
      - the top's netlist with every RVT cell renamed to SLVT
      - ``FAIL boiro_cgra: 5504 instances (L 1175, R 0, SL 4329), SLVT 78.7% against
        28%``, exit 1
+   * - scan shift, clock of every chain flop (``make scan-shift-cgra``)
+     - the top's netlist with the ``CLK`` pin of ``u_channel_r0_c0.cfg_data[7]$_DFF_P_``
+       in chain 0 moved onto ``clknet_0_u_register_port__077_`` of the ``clk_rp`` tree
+     - ``FAIL: chain 0, 1 of 3208 flops not on clk: u_channel_r0_c0.cfg_data[7]$_DFF_P_
+       on clk_rp``, exit 1. The trace and the flush pass, because the testbench drives
+       ``clk_rp`` from ``clk``.
+   * - spare cells (``check_spares.py``, ``make check-spares-case``)
+     - the hand-made case in ``tests/cases/spares`` with ``spare_0_nand_1`` B on a
+       logic net, island 1 without its XOR, ``spare_0_dff_1`` clocked by the clock
+       gate's output and one cell moved 19 um out, checked against the base's map and
+       again against a map that has ``spare_0_buf_0`` used on nets it does not reach
+     - ``FAIL: island contents: 1 of 2 islands complete, 1 wrong: island 1 lacks
+       spare_1_xor (XOR2x1_ASAP7_75t_L)``, ``FAIL: free spare inputs on their island's
+       tie net: 54 pins, 1 wrong: spare_0_nand_1 B on n_logic``, ``FAIL: free spare
+       flops on a leaf of clk with no clock gate: 4 flops, 1 wrong: spare_0_dff_1 CLK
+       behind clock gate u_gate.u_icg``, ``FAIL: map against DEF: 32 spares in the map,
+       1 wrong: spare_1_xor in the map only``, ``FAIL: distance to the nearest complete
+       island: 40 cells, largest 40.81 um against 10 um (u_logic), centre to centre,
+       which overstates the distance, 1 wrong: u_logic at 40.81 um``, exit 1. With the
+       second map the distance is not binding and ``FAIL: used spares on the map's
+       nets: 1 used, 2 wrong: spare_0_buf_0 A on spare_0_tie_lo (map n_logic),
+       spare_0_buf_0 Y on nothing (map n_eco)`` is added, exit 1. The base and its ECO
+       pass, exit 0.
 
 The placed tile of commit ffa5985 served as the good input in the first four
 cases. The scan, four-state, flat timing and SLVT checks took the netlists of the

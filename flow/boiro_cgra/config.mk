@@ -88,6 +88,11 @@ export GPL_TIMING_DRIVEN  = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(CGRA_FLOW_DIR)post_global_place.tcl
 
+# spare islands where the channels cross the strips, after global placement
+export SPARES_TCL    = $(CGRA_SCRIPTS)/spares.tcl
+export SPARE_ISLANDS = crossings
+export SPARE_VT      = L
+
 # repair
 export SETUP_SLACK_MARGIN = 0
 # Sign-off's extraction read the channel-to-tile hops up to 11 ps shorter

@@ -44,6 +44,11 @@ export GPL_TIMING_DRIVEN   = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TILE_BAND_DENSITY   = 0.64
 export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW_DIR)/post_global_place.tcl
+
+# spare islands, 4 x 4 over the core, after global placement
+export SPARES_TCL    = $(SHARED_SCRIPTS)/spares.tcl
+export SPARE_ISLANDS = grid 4 4
+export SPARE_VT      = L
 export TILE_SWITCH_CELLS   = u_switch.*
 export TILE_DELAY_CELLS    = u_delay_line_*
 export TILE_PE_CELLS       = u_pe_0.* u_pe_1.*

@@ -6,3 +6,6 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
+
+source $::env(SPARES_TCL)
+spare_islands

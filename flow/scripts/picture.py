@@ -1,4 +1,5 @@
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -6,20 +7,48 @@ import klayout.lay as lay
 
 def_file, image = sys.argv[1], sys.argv[2]
 width = int(os.environ.get("WIDTH", "1200"))
+mark = os.environ.get("MARK_SPARES", "") == "1"
 
 options = db.LoadLayoutOptions()
 options.lefdef_config.lef_files = os.environ["LEFS"].split()
 options.lefdef_config.macro_resolution_mode = 1
+options.lefdef_config.instance_property_name = "name"
 
 view = lay.LayoutView()
-view.load_layout(def_file, options, True)
+index = view.load_layout(def_file, options, True)
 view.max_hier()
-view.zoom_fit()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 
-box = view.cellview(0).cell.dbbox()
+# spare islands as red frames, each around its cells' extent
+if mark:
+    layout = view.cellview(index).layout()
+    top = view.cellview(index).cell
+    islands = {}
+    for instance in top.each_inst():
+        name = instance.property("name")
+        match = re.match(r"spare_(\d+)_", str(name)) if name is not None else None
+        if match:
+            number = int(match.group(1))
+            islands[number] = islands.get(number, db.DBox()) + instance.dbbox()
+    if not islands:
+        sys.exit(f"no spare cells in {def_file}")
+    marker = layout.layer(db.LayerInfo(1000, 0, "spares"))
+    margin = float(os.environ.get("MARK_MARGIN", "1.5"))
+    for box in islands.values():
+        top.shapes(marker).insert(box.enlarged(margin, margin))
+    view.add_missing_layers()
+    for node in view.each_layer():
+        if node.source_layer == 1000:
+            node.frame_color = 0xE00000
+            node.fill_color = 0xE00000
+            node.dither_pattern = 1
+            node.width = 3
+    print(f"marked {len(islands)} spare islands")
+
+view.zoom_fit()
+box = view.cellview(index).cell.dbbox()
 height = max(1, int(width * box.height() / box.width()))
 view.zoom_box(box)
 view.save_image(image, width, height)
