@@ -57,6 +57,7 @@ export CGRA_INGRESS_MUX_PINS = u_tile_r0_c0/south_in_* u_tile_r0_c0/north_in_* \
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PRE_IO_PLACEMENT_TCL = $(CGRA_FLOW_DIR)pins.tcl
+export CGRA_PIN_PLAN ?=
 export PLACE_PINS_ARGS = -min_distance 0.5
 
 # power grid and bumps

@@ -7,6 +7,9 @@ CGRA_SDC_FILES ?= $(ROOT)/constraints/boiro_cgra.sdc $(ROOT)/constraints/boiro_c
 CGRA_NETLIST = $(CGRA_SYNTH)/boiro_cgra.v
 CGRA_FLOW_SDC = $(CGRA_BUILD)/boiro_cgra.sdc
 
+# the pin order of the released top, kept by each new base
+CGRA_PIN_PLAN = $(ROOT)/handoff/boiro_cgra.pins
+
 # The tile's abstract, written by the tile's flow: the routed tile's views once
 # all of them are there, else those of the placed tile.
 CGRA_TILE_FINAL = $(ROOT)/build/boiro_tile/final
@@ -37,14 +40,14 @@ CGRA_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   CGRA_NETLIST=$(CGRA_NETLIST) CGRA_FLOW_SDC=$(CGRA_FLOW_SDC) \
   CGRA_TILE_LEF=$(CGRA_TILE_LEF) CGRA_TILE_SLOW_LIB=$(CGRA_TILE_SLOW_LIB) \
   CGRA_TILE_FAST_LIB=$(CGRA_TILE_FAST_LIB) CGRA_BUMP_DIR=$(CGRA_BUMPS) \
-  CGRA_TILE_GDS='$(CGRA_TILE_GDS)' CGRA_GDS_ALLOW_EMPTY='$(CGRA_GDS_ALLOW_EMPTY)' \
+  CGRA_TILE_GDS='$(CGRA_TILE_GDS)' CGRA_GDS_ALLOW_EMPTY='$(CGRA_GDS_ALLOW_EMPTY)' CGRA_PIN_PLAN=$(CGRA_PIN_PLAN) \
   CGRA_CTS_SKEW_ARGS='$(call cts_skew_args,$(CGRA_CTS_SKEW))' \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*' $(ORFS_TOOL_VARS)
 CGRA_FLOW_FILES = $(ROOT)/flow/boiro_cgra/config.mk $(ROOT)/tools/tools.mk
 CGRA_FLOORPLAN_FILES = $(addprefix $(ROOT)/flow/boiro_cgra/,plan.tcl floorplan.tcl post_floorplan.tcl tiles.tcl guides.tcl \
   pdn.tcl bumps.tcl) $(addprefix $(ROOT)/flow/scripts/,scan_cells.tcl scan_swap.tcl)
 CGRA_PLACE_FILES = $(addprefix $(ROOT)/flow/boiro_cgra/,pins.tcl scan_stitch.tcl post_global_place.tcl) \
-  $(addprefix $(ROOT)/flow/scripts/,scan_stitch.tcl spares.tcl)
+  $(addprefix $(ROOT)/flow/scripts/,scan_stitch.tcl spares.tcl) $(CGRA_PIN_PLAN)
 CGRA_CTS_FILES = $(addprefix $(ROOT)/flow/boiro_cgra/,pre_cts.tcl post_cts.tcl) $(ROOT)/flow/scripts/spares.tcl
 
 .PHONY: synth-cgra floorplan-cgra place-cgra cts-cgra route-cgra final-cgra power-sources-cgra ir-cgra ir-tile clean-cgra
