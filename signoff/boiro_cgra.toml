@@ -78,3 +78,7 @@ scheme = "other"
 from = ["rst_n", "rst_rp_n"]
 modes = ["shift"]
 reason = "while shifting, the reset synchronizers' flops take their data through the scan mux and the resets are held inactive by the tester"
+
+# The spare cells' outputs are left open, so the structure check finds no
+# constant output on them and they need no [[allow]] entry, which would fail
+# as a name that matches no finding.

@@ -44,3 +44,7 @@ reason = "scan chains are stitched after global placement"
 what = "unread_input"
 names = ["cfg_data[27]", "cfg_data[31]"]
 reason = "no context word has a field in bits 27 or 31 (interface document, section Context format), so synthesis drops their input registers"
+
+# The spare cells' outputs are left open, so the structure check finds no
+# constant output on them and they need no [[allow]] entry, which would fail
+# as a name that matches no finding.

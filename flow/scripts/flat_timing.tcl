@@ -59,6 +59,14 @@ verdict [expr {$setup_wns >= 0}] [format "setup WNS %.1f ps, TNS %.1f ps" $setup
 verdict [expr {$hold_wns >= 0}] [format "hold WNS %.1f ps, TNS %.1f ps" $hold_wns $hold_tns]
 report_checks -path_delay max -group_path_count 3 -digits 1 > $::env(REPORT).setup_paths
 report_checks -path_delay min -group_path_count 3 -digits 1 > $::env(REPORT).hold_paths
+file delete $::env(REPORT).input_hold_paths
+foreach port [get_ports scan_in*] {
+  report_checks -from $port -path_delay min -digits 1 >> $::env(REPORT).input_hold_paths
+}
+foreach ports {{in_valid* in_data*} phase_strobe {rp_req rp_we rp_addr* rp_wdata*}} {
+  report_checks -from [get_ports $ports] -path_delay min -group_path_count 9 -endpoint_path_count 1 \
+    -digits 1 -format end >> $::env(REPORT).input_hold_paths
+}
 
 # scan_en changes between shift and capture, timed only where it is free
 if {$mode eq "scan"} {
