@@ -338,7 +338,7 @@ pin-orders:
 # timing views, the top's own abstract and timing views (mode func at each
 # corner, the project's mode scan at slow and fast; one corner a session,
 # from the constraints without driving cells), the pin orders and the IR
-# maps. MANIFEST.sha256 lists every file.
+# maps and the spare maps. MANIFEST.sha256 lists every file.
 HANDOFF = $(BUILD)/handoff
 HANDOFF_TILE_RUN = $(BUILD)/signoff/boiro_tile_full
 HANDOFF_RELEASE = 1.2
@@ -380,8 +380,8 @@ handoff:
 	    LEF_OUT=$$( [ $$view = func:slow ] && echo $(HANDOFF)/boiro_cgra/boiro_cgra.lef ) \
 	    $(call layout_script,$(HANDOFF_VIEWS),$(HANDOFF)/logs/$$name.log) || exit 1; \
 	done
-	cp $(ROOT)/handoff/boiro_tile.pins $(HANDOFF)/boiro_tile/
-	cp $(ROOT)/handoff/boiro_cgra.pins $(HANDOFF)/boiro_cgra/
+	cp $(ROOT)/handoff/boiro_tile.pins $(ROOT)/handoff/boiro_tile.spares $(HANDOFF)/boiro_tile/
+	cp $(ROOT)/handoff/boiro_cgra.pins $(ROOT)/handoff/boiro_cgra.spares $(HANDOFF)/boiro_cgra/
 	cp $(HANDOFF_OWN)/ir_maps/VDD_drop.png $(HANDOFF)/boiro_cgra/ir_drop_vdd.png
 	cp $(HANDOFF_OWN)/ir_maps/VSS_drop.png $(HANDOFF)/boiro_cgra/ir_drop_vss.png
 	echo "release $(HANDOFF_RELEASE), top from $(notdir $(HANDOFF_CGRA_RUN))" > $(HANDOFF)/boiro_cgra/RELEASE
