@@ -4,7 +4,8 @@ Boiro-CGRA design review
 The plan's design review worked concrete cases through the plan against the
 requirements and reported the faults that they showed, as findings R1 to R7 and lesser
 findings. A second review of the plan added cases C1 to C3, and the review of the
-release 1.1 plan (the lane status ECO) findings E1 to E6. The table keeps each
+release 1.1 plan (the lane status ECO) findings E1 to E6, and the review of the plans
+for releases 1.2 and 1.3 (spare cells, metal-only ECO) findings S1 to S4. The table keeps each
 finding, its severity, the fix or the reason for none, and the test or run that covers
 it. Bench runs are named by their plusargs, own checks by their make targets.
 
@@ -238,3 +239,43 @@ Release 1.1, lane status ECO
      - All eight flops in one chain, chain 7, in front of
        ``u_phase_sequencer.strobe``; the notes' scan table is rewritten for 1.1.
      - ``make own-checks-eco`` (scan flush: chain 7 of 3,216, not inverted)
+
+Release 1.2, spare cells
+------------------------
+
+Release 1.2 covers S4 and the base's part of S2. S1 and S3 concern the metal-only ECO
+of release 1.3 and stay open until it is made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S2 (base)
+     - A used spare has its inputs off the tie net and loads on its outputs, and a partly
+       used island breaks the distance rule for the cells that it alone reached, so a
+       spare check written for the base fails on any ECO top by its own rules.
+     - serious
+     - The spare map lists the used spares with their new nets. The check holds a used
+       spare to those nets and a free one to the base rules, binds the distance rule only
+       when no spare is used, and otherwise reports, for each kind, the largest distance
+       to a free spare of that kind. The ECO top's run belongs to release 1.3.
+     - ``make check-spares`` on both 1.2 levels; ``make check-spares-case``, whose ECO
+       variant passes with one spare used and whose bad map fails
+   * - S4
+     - The top's own logic lies in three full-width bands at least 63 um apart and in
+       the channels between tile columns, so about 8 islands under a 40 um rule leave
+       cells uncovered, and in the tile a core corner lies 14.7 um from its island's
+       point, so the 16 um rule depends on how far legalization moves the island.
+     - lesser
+     - 15 islands at the top, one at each crossing of a band and a channel, with the
+       island's cells spread about 3.5 um along their rows; 16 on a 4 x 4 grid in the
+       tile; every spare cell held in place from the clock tree on. The distance runs
+       from a cell to the nearest cell of a complete island, over every cell but taps,
+       fill, decap and the tiles, centre to centre (specification, section Spare cells).
+     - ``make check-spares``: largest distance 11.56 um in the tile against 16 um, 37.15
+       um at the top against 40 um

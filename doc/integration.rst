@@ -338,6 +338,27 @@ input delay and ``scan_out`` up to 4,000 ps of output delay, both 0.4 of the shi
 period. The block is not built for at-speed test: ``scan_en`` must not switch while
 ``clk`` runs at 0.909 ns.
 
+Spare cells
+-----------
+
+Both levels carry spare cells for a later fix in metal alone. They stand in islands of
+16 cells (specification, section Spare cells): two ``SDFHx1``, two each of ``NAND2x1``,
+``NOR2x1`` and ``INVx1``, one each of ``AND2x2``, ``OR2x2``, ``XOR2x1``, ``AOI22x1``
+and ``OAI22x1``, two ``BUFx4`` and the ``TIELOx1`` that holds the island's inputs, all
+LVT. The tile has 16 islands on a 4 x 4 grid, the top 15, one at each crossing of its
+strips and channels. Every cell of the tile lies within 16 um of an island's cell, and
+every cell of the top's own within 40 um.
+
+``handoff/boiro_tile.spares`` and ``handoff/boiro_cgra.spares``, written by ``make
+spare-map`` from the final DEFs and copied into the hand-off set, list each spare:
+island, instance, cell, origin in um, orientation, and whether it is free or used with
+its nets. In release 1.2 every spare is free. A spare gate's inputs are on its island's
+tie net (``spare_N_tie_lo``) and its output is open. A spare flip-flop has ``D`` on the
+tie net, ``SE`` on ``scan_en`` and ``CLK`` on a leaf of ``clk`` below no clock gate, and
+it stands in a scan chain, so a fix that uses it changes its ``D`` and ``QN`` nets. The
+spare flip-flops count in the chain lengths below. The chip sees the spares only as
+cells of the block's GDS and netlist, and in the scan chains.
+
 Port timing
 -----------
 
@@ -445,8 +466,8 @@ What was not checked
   delays, so glitch power is left out.
 - The sign-off command's DRC deck samples the die in windows, and ASAP7 has no antenna
   rules, so neither is a full check. A chip-level DRC of the merged GDS is the chip's.
-- The scan flush checks the lengths and inversions of the chains, not which clock each
-  flip-flop takes. No ATPG was run, and no fault coverage is given.
+- The scan flush checks the lengths and inversions of the chains and the clock of each
+  flip-flop in them. No ATPG was run, and no fault coverage is given.
 - The sample half of the test of the first cycle after a core reset is seen only in the
   model's count, and one tile-level mutant (bit 6 of the active context's reset value)
   cannot be seen at the top's ports.
