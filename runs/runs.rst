@@ -211,3 +211,43 @@ before global routing. The record of each run gives its cause and what followed.
      - 0
      - tile 2,222; ECO top 762.7 of own cells and 29,788 of tiles
      - :doc:`release-1.1`
+   * - 1.2 base, first tile build with spare islands
+     - ``boiro_tile``
+     - routed; islands moved up to 27 um by the repair after the tree, so the spares were held from then on
+     - +3.9 (flow)
+     - 0
+     - +9.3 (flow)
+     - 0
+     - 0
+     - not judged
+     - :doc:`base-1.2`
+   * - 1.2 base, tile with the islands held, whole sign-off
+     - ``boiro_tile``
+     - whole sign-off PASS (28), spare check pass, largest distance 11.56 um
+     - +24.6
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 2,256.2
+     - :doc:`base-1.2`
+   * - 1.2 base, first top build, whole sign-off
+     - ``boiro_cgra``
+     - whole sign-off: 29 passed, record failed (figures moved); 356 pins moved by the pin placer
+     - +101.3
+     - 0
+     - +18.5
+     - 0
+     - 0
+     - 806.8
+     - :doc:`base-1.2`
+   * - 1.2 base, top with the released pin order, whole sign-off and own checks
+     - ``boiro_cgra``
+     - whole sign-off: 29 passed, record failed until renewed by ``--record``; own checks pass, flat hold +28.2 (SS) and +8.9 (FF)
+     - +148.4
+     - 0
+     - +16.6
+     - 0
+     - 0
+     - 804.1 of own cells
+     - :doc:`base-1.2`
