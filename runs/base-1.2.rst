@@ -214,6 +214,30 @@ Before and after
      - tile 3,723.4, top 44,481.8 um2
      - tile 3,723.4, top 44,481.8 um2
      - sign-off ``goals``
+   * - outlines
+     - tile 61.02 um square, top 297.378 x 149.58 um
+     - the same, with the top's pins where 1.1 had them
+     - ``make check-floorplan-tile``, ``make pin-orders``
+   * - register port and scan shift rates
+     - met in modes ``func`` and ``shift``
+     - met in modes ``func`` and ``shift``
+     - sign-off ``slack``
+   * - routing layers
+     - met, no router or deck violation
+     - met, no router or deck violation
+     - sign-off ``routing``, ``drc``, ``lvs``
+   * - pass-through, lost samples, MACs, samples in and out
+     - 5 cycles, 0, 32 a cycle, 4 and 4
+     - 5 cycles, 0, 32 a cycle, 4 and 4
+     - sign-off ``bench``
+   * - control outputs after reset
+     - none unknown
+     - none unknown
+     - ``make four-state``
+   * - spare islands
+     - none
+     - tile 16, top 15; largest distance 11.56 and 37.91 um
+     - ``make check-spares``
 
 The top's cells grew by 424: 240 spares and the rest hold and repair buffers, among
 them those on the ``clk`` inputs. Its worst setup path runs from
