@@ -179,6 +179,10 @@ Second review
 Release 1.1, lane status ECO
 ----------------------------
 
+The make targets and configuration named in E1 to E6 stand at release 1.1's commit
+22e5e1f. Release 1.2 carries ``LANE_STATUS`` in its RTL, and its bench keeps the tests
+of E1.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 30 22

@@ -5,20 +5,19 @@ Boiro-CGRA integration notes
 instances, delivered as a single block of 297.378 x 149.58 um for a chip that carries
 four of them. The chip team places it as a macro, feeds its supplies from the bumps
 directly above it, drives its two clocks and two resets, and times its ports against the
-budgets below. These notes are for release 1.1, whose top is the routed 1.0 top with
-the lane status ECO (run record Lane status ECO) and whose tile is that of release 1.0.
-Every figure here comes from the release run of release 1.1 (run record Release 1.1),
-unless the text names another run.
+budgets below. These notes are for release 1.2, a new base of both levels with
+``LANE_STATUS`` in the RTL and spare cells at both levels (run record Base 1.2). Every
+figure here comes from the release run of release 1.2 (run record Release 1.2), unless
+the text names another run.
 
 Hand-off set
 ------------
 
-``make handoff`` builds the set of release 1.1 into ``build/handoff/`` from the
-signed-off layouts of the ECO top and the 1.0 tile and from sign-off's extraction. It
-refuses to run unless both whole sign-off runs passed. ``boiro_cgra/RELEASE`` names the
-release and the sign-off run of the top, and ``MANIFEST.sha256`` lists every file with
-its checksum. ``make handoff HANDOFF_RELEASE=1.0`` builds the set of release 1.0.1 from
-the 1.0 top instead.
+``make handoff`` builds the set of release 1.2 into ``build/handoff/`` from the
+signed-off layouts of both levels and from sign-off's extraction. It refuses to run
+unless both whole sign-off runs passed. ``boiro_cgra/RELEASE`` names the release and
+the sign-off run of the top, and ``MANIFEST.sha256`` lists every file with its
+checksum. The sets of releases 1.1 and 1.0.1 are built at their own commits.
 
 .. list-table::
    :header-rows: 1
@@ -50,6 +49,9 @@ the 1.0 top instead.
    * - ``boiro_cgra/boiro_cgra.pins``
      - pin order: edge, position, layer, pin
      -
+   * - ``boiro_cgra/boiro_cgra.spares``
+     - spare map of the top: island, instance, cell, origin, orientation, state
+     -
    * - ``boiro_cgra/ir_drop_vdd.png``, ``ir_drop_vss.png``
      - static drop maps of both levels at 1.25 times the peak run's power
      - SS
@@ -68,14 +70,18 @@ the 1.0 top instead.
    * - ``boiro_tile/boiro_tile.pins``
      - pin order of the tile
      -
+   * - ``boiro_tile/boiro_tile.spares``
+     - spare map of the tile
+     -
 
 Modes ``func`` and ``shift`` are the sign-off modes: ``scan_en`` is held at 0 in
 ``func`` with ``clk`` at 0.909 ns and ``clk_rp`` at 4.0 ns, and at 1 in ``shift`` with
 both clocks at 10 ns. Mode ``scan`` runs both clocks at 10 ns with ``scan_en`` free, so
 that it times the changes of ``scan_en`` between shift and capture. Each timing model is
 written in a session with only its own corner loaded, from the constraints without
-driving cells, on sign-off's parasitics of that corner. The pin orders of both levels
-are also kept in the repository, in ``handoff/``, and the drop maps in ``doc/images/``.
+driving cells, on sign-off's parasitics of that corner. The pin orders and spare maps of
+both levels are also kept in the repository, in ``handoff/``, and the drop maps in
+``doc/images/``.
 
 The SDC files hold every constraint with the mean clock arrival resolved to a register
 pin (``-reference_pin``), so they read without the sign-off command's own SDC procedures. They
@@ -84,7 +90,7 @@ apply to the block's own netlist and SPEF, not to the chip.
 ``make handoff-read`` reads the top's views as the chip team does: the abstract in a
 scratch session of the placer and the timing models in one of the timer, with four
 arrays in a scratch chip netlist (``tests/cases/soc_four_arrays.v``). What it read is in
-the run record Release 1.1.
+the run record Release 1.2.
 
 Outline, pins and layers
 ------------------------
@@ -107,7 +113,8 @@ Outline, pins and layers
 
 The abstract is of class BLOCK with its origin at the lower left corner. Signal pins
 stand on the edges as below. The pin order in ``boiro_cgra.pins`` gives the position of
-each along its edge, counted from the west or the south end.
+each along its edge, counted from the west or the south end. Release 1.2 keeps every
+pin where releases 1.0 and 1.1 had it.
 
 .. list-table::
    :header-rows: 1
@@ -161,21 +168,21 @@ put the package's bumps on these positions, with these rails.
      - value
      - source
    * - peak run's power, SS, top with eight tiles
-     - 79.7 mW (each tile 9.64 mW)
+     - 80.5 mW (each tile 9.72 mW)
      - sign-off ``power``, window 1,752.1 to 3,613.7 ns of the bench's workload run
    * - drop from the bumps to the tiles' pins, peak run
-     - 1.33% (limit 1.8%)
+     - 1.35% (limit 1.8%)
      - top sign-off ``ir``
    * - drop from a tile's pins to its cells, peak run
-     - 0.19% (limit 0.6%)
+     - 0.18% (limit 0.6%)
      - tile sign-off ``ir``
    * - both levels at 1.25 times the peak run, worst tile placement
-     - VDD 1.90%, VSS 1.77% (limit 3%)
+     - VDD 1.90%, VSS 1.75% (limit 3%)
      - ``make ir-maps``
 
 The requirement of 3% per rail at 1.25 times the peak run's power is counted from the
-bumps, which are taken as ideal sources. The block takes 1.90% of it on VDD and 1.77% on
-VSS, so 1.10% and 1.23% of the 3% are left. The drop in the package and the chip's
+bumps, which are taken as ideal sources. The block takes 1.90% of it on VDD and 1.75% on
+VSS, so 1.10% and 1.25% of the 3% are left. The drop in the package and the chip's
 supply ahead of the bumps is outside this budget and must be budgeted by the chip.
 
 Clocks
@@ -194,25 +201,25 @@ and the top's own registers there.
      - top's registers (ps)
      - skew across the array (ps)
    * - SS
-     - 292.1 to 324.8
-     - 304.5 to 346.0
-     - 53.9
+     - 279.0 to 312.8
+     - 281.3 to 310.8
+     - 34.3
    * - FF
-     - 167.7 to 190.6
-     - 170.4 to 199.7
-     - 32.0
+     - 159.7 to 184.6
+     - 161.6 to 182.5
+     - 24.9
 
 The figures are late arrivals from the flat timing of both levels with sign-off's
 parasitics. The skew limit across the array is 100 ps, 30 ps of it inside a tile, whose
-own skew is 23.2 ps. The timing model carries the insertion as clock-tree arcs on
+own skew is 21.6 ps. The timing model carries the insertion as clock-tree arcs on
 ``clk`` (SS: 246 to 390 ps over the model's range of input slews) and ``clk_rp``
 (SS: 105 to 189 ps), so a timer that propagates clocks into the macro applies it.
 
 The port budgets below count from the mean clock arrival at the block's registers,
-about 310 ps after the ``clk`` pin at SS and 180 ps at FF. The chip balances ``clk``
+about 295 ps after the ``clk`` pin at SS and 172 ps at FF. The chip balances ``clk``
 so that the four arrays' ``clk`` pins see the same arrival, and clocks its own
 registers that exchange data with an array at that array's mean register arrival, not
-at its pin. A register clocked at the array's pin needs 188.5 ps of hold after the edge
+at its pin. A register clocked at the array's pin needs 120.6 ps of hold after the edge
 on ``in_data`` at SS (table below), which it would have to pad with delay cells. Skew
 between the four arrays counts only through the chip's own paths, since the arrays
 share no signal other than clocks, resets and ``scan_en``.
@@ -261,7 +268,7 @@ The register port is reached over ``rp_*`` on ``clk_rp`` with a four-phase reque
 acknowledge. Addresses count 32-bit registers, and reads of unused addresses and bits
 return 0. The interface document gives every field and the outcome of each collision.
 
-.. list-table:: Register map of release 1.1
+.. list-table:: Register map of release 1.2
    :header-rows: 1
 
    * - address
@@ -283,8 +290,8 @@ return 0. The interface document gives every field and the outcome of each colli
    * - ``0x0003``
      - ``LANE_STATUS``
      - read, write one to clear
-     - ``ingress_seen`` (3:0), ``egress_seen`` (11:8); new in release 1.1, read as 0 in
-       release 1.0
+     - ``ingress_seen`` (3:0), ``egress_seen`` (11:8); added in release 1.1, read as 0
+       in release 1.0
    * - ``0x1000`` to ``0x11FF``
      - ``CONFIG``
      - write
@@ -307,33 +314,68 @@ Every flip-flop is a scan flip-flop. The chains shift at 100 MHz on both clocks,
 
    * - chain
      - clock
-     - path
+     - path from ``scan_in[k]`` to ``scan_out[k]``
      - length
      - out
-   * - 0 to 7
+   * - 0
      - ``clk``
-     - ``scan_in[k]``, 94 of the top's registers (87 for chain 1, 102 for chain 7), the
-       four chains of tile ``k`` (``u_tile_r0_c0`` to ``u_tile_r0_c3`` for 0 to 3,
-       ``u_tile_r1_c0`` to ``u_tile_r1_c3`` for 4 to 7), ``scan_out[k]``
-     - 3,208 (chain 1: 3,201; chain 7: 3,216)
-     - chain 1 inverted
+     - 99 of the top's registers, then ``u_tile_r0_c0``
+     - 3,245
+     - inverted
+   * - 1
+     - ``clk``
+     - 94 of the top's registers, then ``u_tile_r0_c1``
+     - 3,240
+     - not inverted
+   * - 2
+     - ``clk``
+     - 99 of the top's registers, then ``u_tile_r0_c2``
+     - 3,245
+     - inverted
+   * - 3
+     - ``clk``
+     - 102 of the top's registers, then ``u_tile_r0_c3``
+     - 3,248
+     - not inverted
+   * - 4
+     - ``clk``
+     - 97 of the top's registers, then ``u_tile_r1_c0``
+     - 3,243
+     - inverted
+   * - 5
+     - ``clk``
+     - 99 of the top's registers, then ``u_tile_r1_c1``
+     - 3,245
+     - inverted
+   * - 6
+     - ``clk``
+     - 95 of the top's registers, then ``u_tile_r1_c2``
+     - 3,241
+     - inverted
+   * - 7
+     - ``clk``
+     - 98 of the top's registers, then ``u_tile_r1_c3``
+     - 3,244
+     - not inverted
    * - 8
      - ``clk_rp``
-     - ``scan_in[8]``, the top's ``clk_rp`` registers, ``scan_out[8]``
+     - the top's ``clk_rp`` registers
      - 74
      - not inverted
 
-The lengths and inversions are those seen in the scan flush of the final netlists
-(``make scan-shift-cgra``): a pattern shifted in comes out after exactly that many
-cycles. The scan flip-flops have only an inverting output, so a chain inverts where it
-passes an odd number of them. Release 1.1 put the eight ``LANE_STATUS`` flip-flops into
-chain 7, in front of ``u_phase_sequencer.strobe``, so that chain grew from 3,208 to
-3,216 and kept its polarity.
+Each chain from 0 to 7 passes through the four chains of its tile, 792, 785, 786 and
+783 flip-flops long, of which the second and the fourth invert. The lengths and
+inversions are those seen in the scan flush of the final netlists (``make
+scan-shift-tile scan-shift-cgra``): a pattern shifted in comes out after exactly that
+many cycles, and every flip-flop of a chain takes the chain's clock. The scan
+flip-flops have only an inverting output, so a chain inverts where it passes an odd
+number of them. The spare flip-flops stand in the chains (32 in each tile, 30 at the
+top), so the lengths and inversions differ from those of release 1.1.
 
 ``scan_en`` changes only while both clocks run at the test rate. It has up to 3,000 ps
 of input delay after the mean clock arrival (0.3 of 10 ns) and none at minimum. In mode
-``scan`` it reaches every scan flip-flop and clock gate with +5,928.2 ps of setup slack
-at SS and +20.6 ps of hold slack at FF (flat timing). ``scan_in`` has up to 4,000 ps of
+``scan`` it reaches every scan flip-flop and clock gate with +5,995.4 ps of setup slack
+at SS and +24.3 ps of hold slack at FF (flat timing). ``scan_in`` has up to 4,000 ps of
 input delay and ``scan_out`` up to 4,000 ps of output delay, both 0.4 of the shift
 period. The block is not built for at-speed test: ``scan_en`` must not switch while
 ``clk`` runs at 0.909 ns.
@@ -416,38 +458,48 @@ propagated and no external delay, the timer's reading of the models gives:
      - FF
    * - ``in_data``
      - latest arrival for the next edge; hold after the edge
-     - 972.4; 188.6
-     - 973.1; 124.6
+     - 925.4; 120.6
+     - 948.3; 91.2
    * - ``in_valid``
      - latest arrival; hold
-     - 1,002.7; 206.2
-     - 981.1; 131.3
+     - 861.5; 132.8
+     - 905.5; 91.2
    * - ``phase_strobe``
      - latest arrival; hold
-     - 1,053.4; 213.8
-     - 1,000.1; 133.5
+     - 920.8; 98.8
+     - 945.2; 83.1
    * - ``rp_req``, ``rp_we``, ``rp_addr``, ``rp_wdata``
      - latest arrival; hold
-     - 3,850.0; 46.9
-     - 3,927.1; 32.6
+     - 3,852.2; 42.0
+     - 3,928.0; 33.2
+   * - ``scan_in``
+     - latest arrival; hold
+     - 912.2; 136.8
+     - 932.1; 94.7
    * - ``out_data``
      - clock to output, latest; earliest
-     - 430.9; 372.0
-     - 237.5; 209.6
+     - 414.4; 357.5
+     - 224.9; 198.8
    * - ``out_valid``
      - clock to output, latest; earliest
-     - 405.4; 379.7
-     - 226.1; 214.4
+     - 538.3; 407.3
+     - 299.1; 228.5
    * - ``rp_ack``, ``rp_rdata``
      - clock to output, latest; earliest
-     - 235.0; 205.0
-     - 124.0; 110.0
+     - 239.4; 199.6
+     - 126.6; 107.6
+   * - ``scan_out``
+     - clock to output, latest; earliest
+     - 474.5; 346.8
+     - 262.2; 185.8
 
-Against release 1.0, ``out_valid`` leaves 20 ps later at SS, because each
-``out_valid`` register also drives a buffer towards ``LANE_STATUS``, and
-``phase_strobe`` needs 11 ps more hold at SS, because its register shares the clock
-leaf that took the eight new flip-flops. Both stay inside the port budgets, which
-sign-off checks.
+Against release 1.1, the inputs need less hold at the pin (``in_data`` 120.6 ps at SS
+against 188.6 ps), and the top's registers arrive earlier (section Clocks).
+``out_valid`` leaves up to 133 ps later at SS (538.3 against 405.4 ps). The inverter
+that turns each ``out_valid`` register's ``QN`` into the port's polarity also feeds
+``LANE_STATUS`` in the north strip, and for ``out_valid[0]`` it stands 63 um west of the
+register, in the channel at x = 225 um, so the path to the east edge runs there and
+back. Every port stays inside its budget, which sign-off checks.
 
 The reading leaves 16 ports without an arc in mode ``func``: ``scan_en``, held at 0;
 ``rst_n`` and ``rst_rp_n``, which the block bounds by ``set_max_delay`` alone and a
@@ -471,7 +523,6 @@ What was not checked
 - The sample half of the test of the first cycle after a core reset is seen only in the
   model's count, and one tile-level mutant (bit 6 of the active context's reset value)
   cannot be seen at the top's ports.
-- The array has 126,414 placed instances against the plan's estimate of about 205,000.
-- Release 1.1's ECO was checked by the sign-off command and the project's own checks on
-  the ECO top. It was not compared with a top built from the patched RTL from scratch.
+- The array has 129,206 placed instances against the plan's estimate of about 205,000.
   The specification's section Size gives the counts.
+- No spare cell is used in release 1.2, so no fix has yet been wired from them.

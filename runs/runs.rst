@@ -251,3 +251,13 @@ before global routing. The record of each run gives its cause and what followed.
      - 0
      - 804.1 of own cells
      - :doc:`base-1.2`
+   * - release 1.2, ``make signoff`` and ``--release`` from a clean clone of d27e472
+     - both
+     - whole sign-off of both levels, own checks with the spare check, release sign-off, hand-off and its reading, PASS
+     - tile +24.6, top +148.4
+     - 0
+     - tile +8.9, top +16.6
+     - 0
+     - 0
+     - tile 2,256.2; top 804.1 of own cells and 29,788 of tiles
+     - :doc:`release-1.2`
