@@ -112,6 +112,21 @@ module four_state_tb;
     end
   end
 
+`ifdef FOUR_STATE_PROBE
+  // a register that the outputs show only later, named by the build
+  always @(negedge clk) begin
+    if (core_release_edge >= 0 && core_edges >= core_release_edge + 5) begin
+      checks++;
+      if ($isunknown(`FOUR_STATE_PROBE)) begin
+        failures++;
+        if (failures <= 10) begin
+          $display("FAIL: the probed register is unknown at clk edge E0 + %0d", core_edges - core_release_edge);
+        end
+      end
+    end
+  end
+`endif
+
   // column 0 turns the lanes east and west, columns 1 and 3 pass them on, and
   // column 2 sends them north and south to the egress
   function automatic logic [31:0] route_word(int column);

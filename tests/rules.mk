@@ -60,17 +60,22 @@ scan-shift-cgra: $(OWN_CELLS) own-netlists
 # from X through both resets
 FOUR_STATE_BUILD = $(OWN_BUILD)/four_state
 FOUR_STATE_RTL = $(TILE_RTL) $(filter-out $(TILE_RTL),$(CGRA_RTL))
+# An ECO may name a register that no output shows at the end of reset, one
+# define file a netlist, in FOUR_STATE_PROBE_RTL, _SYNTH and _LAST.
+FOUR_STATE_PROBE_RTL ?=
+FOUR_STATE_PROBE_SYNTH ?=
+FOUR_STATE_PROBE_LAST ?=
 four_state = mkdir -p $(FOUR_STATE_BUILD)/$(1) && \
-  for file in $(OWN_CELLS) $(2) $(ROOT)/tests/four_state_tb.sv; do echo $$file; done > $(FOUR_STATE_BUILD)/$(1)/files.f && \
+  for file in $(OWN_CELLS) $(2) $(3) $(ROOT)/tests/four_state_tb.sv; do echo $$file; done > $(FOUR_STATE_BUILD)/$(1)/files.f && \
   cd $(FOUR_STATE_BUILD)/$(1) && { $(call own_simulate,four_state_tb,files.f) > simulate.log 2>&1; \
     status=$$?; grep -E "^(FAIL|FOUR-STATE)" simulate.log | sed "s/^/$(1) /"; \
     grep -q "^FOUR-STATE PASS" simulate.log && [ $$status = 0 ] || { echo "FAIL: four-state $(1), see $(FOUR_STATE_BUILD)/$(1)/simulate.log"; exit 1; }; }
 
 four-state: $(OWN_CELLS) own-netlists
 	@status=0; \
-	( $(call four_state,rtl,$(FOUR_STATE_RTL)) ) || status=1; \
-	( $(call four_state,synth,$(TILE_NETLIST) $(CGRA_NETLIST)) ) || status=1; \
-	( $(call four_state,last,$(OWN_TILE_NETLIST) $(OWN_CGRA_NETLIST)) ) || status=1; \
+	( $(call four_state,rtl,$(FOUR_STATE_RTL),$(FOUR_STATE_PROBE_RTL)) ) || status=1; \
+	( $(call four_state,synth,$(TILE_NETLIST) $(CGRA_NETLIST),$(FOUR_STATE_PROBE_SYNTH)) ) || status=1; \
+	( $(call four_state,last,$(OWN_TILE_NETLIST) $(OWN_CGRA_NETLIST),$(FOUR_STATE_PROBE_LAST)) ) || status=1; \
 	exit $$status
 
 # Flat timing across the hierarchy. A level that has its sign-off run's final
