@@ -286,6 +286,7 @@ clean-tile:
 
 # top level
 include $(ROOT)/flow/boiro_cgra/rules.mk
+include $(ROOT)/eco/strobe_hold/rules.mk
 
 # placed instances of each level, against the specification's sizes
 .PHONY: count picture ci

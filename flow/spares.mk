@@ -8,6 +8,7 @@ SPARE_TILE_DEF = $(TILE_BUILD)/final/6_final.def
 SPARE_TILE_NETLIST = $(TILE_BUILD)/final/6_final.v
 SPARE_CGRA_DEF = $(CGRA_BUILD)/final.def
 SPARE_CGRA_NETLIST = $(CGRA_BUILD)/orfs/results/asap7/boiro_cgra/base/6_final.v
+SPARE_CGRA_MAP = $(ROOT)/handoff/boiro_cgra.spares
 
 # $(call check_spares,level,def,netlist,map,island count,limit in um,extra LEF)
 check_spares = python3 $(ROOT)/flow/scripts/check_spares.py --level $(1) --def $(2) --netlist $(3) --map $(4) \
@@ -16,6 +17,7 @@ check_spares = python3 $(ROOT)/flow/scripts/check_spares.py --level $(1) --def $
 spare-map:
 	$(SPARE_MAP) $(SPARE_TILE_DEF) boiro_tile --out $(ROOT)/handoff/boiro_tile.spares
 	$(SPARE_MAP) $(SPARE_CGRA_DEF) boiro_cgra --out $(ROOT)/handoff/boiro_cgra.spares
+	$(MAKE) --no-print-directory spare-map-eco
 
 # The tile holds exactly 16 islands. The top's flow derives its count from the
 # free area, so only a floor of 12 is checked there.
@@ -23,7 +25,7 @@ check-spares:
 	@status=0; \
 	$(call check_spares,boiro_tile,$(SPARE_TILE_DEF),$(SPARE_TILE_NETLIST),$(ROOT)/handoff/boiro_tile.spares,--islands 16,16) \
 	  || status=1; \
-	$(call check_spares,boiro_cgra,$(SPARE_CGRA_DEF),$(SPARE_CGRA_NETLIST),$(ROOT)/handoff/boiro_cgra.spares,--min-islands 12,40,$(CGRA_TILE_LEF)) \
+	$(call check_spares,boiro_cgra,$(SPARE_CGRA_DEF),$(SPARE_CGRA_NETLIST),$(SPARE_CGRA_MAP),--min-islands 12,40,$(CGRA_TILE_LEF)) \
 	  || status=1; \
 	exit $$status
 
