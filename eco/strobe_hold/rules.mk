@@ -135,17 +135,22 @@ eco-probes:
 	  echo "\`define FOUR_STATE_PROBE dut.$$flop.QN" > $(ECO_PROBES)/last.sv; \
 	  echo "four-state probes: $(ECO_REGISTER), its synthesized register and $$flop"
 
+ECO_OWN_VARS = OWN_BUILD=$(ECO_OWN_BUILD) OWN_CGRA_RUN=$(ECO_SIGNOFF_RUN) \
+  OWN_CGRA_DBS=$(ECO_BUILD)/final.odb CGRA_NETLIST=$(ECO_NETLIST) CGRA_RTL='$(ECO_RTL)' \
+  TILE_RTL='$(patsubst $(ROOT)/rtl/%,$(ECO_SRC)/rtl/%,$(TILE_RTL))' \
+  FOUR_STATE_PROBE_RTL=$(ECO_PROBES)/rtl.sv FOUR_STATE_PROBE_SYNTH=$(ECO_PROBES)/synth.sv \
+  FOUR_STATE_PROBE_LAST=$(ECO_PROBES)/last.sv \
+  SPARE_CGRA_DEF=$(ECO_BUILD)/final.def SPARE_CGRA_NETLIST=$(ECO_BUILD)/final.v SPARE_CGRA_MAP=$(ECO_SPARE_MAP)
+
 own-checks-eco: eco-probes
 	@status=0; \
-	$(MAKE) --no-print-directory own-checks OWN_BUILD=$(ECO_OWN_BUILD) OWN_CGRA_RUN=$(ECO_SIGNOFF_RUN) \
-	  OWN_CGRA_DBS=$(ECO_BUILD)/final.odb CGRA_NETLIST=$(ECO_NETLIST) CGRA_RTL='$(ECO_RTL)' \
-	  TILE_RTL='$(patsubst $(ROOT)/rtl/%,$(ECO_SRC)/rtl/%,$(TILE_RTL))' \
-	  FOUR_STATE_PROBE_RTL=$(ECO_PROBES)/rtl.sv FOUR_STATE_PROBE_SYNTH=$(ECO_PROBES)/synth.sv \
-	  FOUR_STATE_PROBE_LAST=$(ECO_PROBES)/last.sv \
-	  SPARE_CGRA_DEF=$(ECO_BUILD)/final.def SPARE_CGRA_NETLIST=$(ECO_BUILD)/final.v SPARE_CGRA_MAP=$(ECO_SPARE_MAP) \
-	  || status=1; \
+	$(MAKE) --no-print-directory own-checks $(ECO_OWN_VARS) || status=1; \
 	$(MAKE) --no-print-directory four-state-probe-case || status=1; \
 	exit $$status
+
+# one own check on the ECO top, as own-eco-NAME
+own-eco-%: eco-probes
+	@$(MAKE) --no-print-directory $* $(ECO_OWN_VARS)
 
 # The probe seen to fail: the patched RTL with the bit's clear taken out, so
 # that it stays unknown from power-up until the first write.
