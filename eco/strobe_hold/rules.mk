@@ -176,8 +176,10 @@ four-state-probe-case: eco-probes $(OWN_CELLS)
 spare-map-eco:
 	$(SPARE_MAP) $(ECO_BUILD)/final.def boiro_cgra --used $(ECO_BUILD)/spares.used --out $(ECO_SPARE_MAP)
 
-# the ECO top's picture, spare islands framed
+# the ECO's part of the north strip, the changed nets in blue and the spare
+# islands framed
 .PHONY: picture-eco
 picture-eco: eco
-	LEFS='$(PICTURE_LEFS)' MARK_SPARES=1 WIDTH=900 $(PYTHON_EXE) $(ROOT)/flow/scripts/picture.py \
-	  $(ECO_BUILD)/final.def $(ROOT)/doc/images/boiro_cgra_strobe_hold_routed.png
+	LEFS='$(PICTURE_LEFS)' MARK_SPARES=1 HIGHLIGHT_NETS=$(ECO_BUILD)/changed_nets.txt WIDTH=900 \
+	  $(PYTHON_EXE) $(ROOT)/flow/scripts/picture.py \
+	  $(ECO_BUILD)/final.def $(ROOT)/doc/images/boiro_cgra_strobe_hold_eco.png 2> $(ECO_BUILD)/picture.log

@@ -148,30 +148,44 @@ proc tree_needs {tree} {
   return $needs
 }
 
-proc nearest_island {point needs} {
+proc fits {island needs} {
+  dict for {kind count} $needs {
+    if {[free_count $island $kind] < $count} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# the nearest island that has one of the trees free, with extra cells beside
+# it; returns the island and the cheapest tree that fits there
+proc nearest_island {point trees {extra {}}} {
   global island_centre
   set best ""
+  set best_tree ""
   set best_distance -1
   dict for {island place} $island_centre {
-    set fits 1
-    dict for {kind count} $needs {
-      if {[free_count $island $kind] < $count} {
-        set fits 0
+    foreach tree $trees {
+      set needs [tree_needs $tree]
+      dict for {kind count} $extra {
+        dict incr needs $kind $count
       }
-    }
-    if {!$fits} {
-      continue
-    }
-    set length [distance $point $place]
-    if {$best_distance < 0 || $length < $best_distance} {
-      set best $island
-      set best_distance $length
+      if {![fits $island $needs]} {
+        continue
+      }
+      set length [distance $point $place]
+      if {$best_distance < 0 || $length < $best_distance} {
+        set best $island
+        set best_tree $tree
+        set best_distance $length
+      }
+      break
     }
   }
   if {$best eq ""} {
-    utl::error FLW 922 "ECO: no island has $needs free"
+    utl::error FLW 922 "ECO: no island has the cells of any of [llength $trees] trees free (with $extra)"
   }
-  return $best
+  return [list $best $best_tree]
 }
 
 proc unlock {object} {
@@ -191,16 +205,16 @@ proc parse_tree {text} {
   return [list $kind $children]
 }
 
-# the new registers go to spare flip-flops in the island nearest the cells that
-# read them, with the gates of their own D
-# the D of a new register is built first, from the island of its flip-flop
+# The plan gives each endpoint its trees, fewest gates first. The D of a new
+# register is built first, from the island of its flip-flop.
 set spare_flops {}
 set endpoints {}
 foreach first {1 0} {
   foreach entry $eco_endpoints {
-    lassign $entry kind object pin tree_text
+    set trees [lmap text [lrange $entry 3 end] {parse_tree $text}]
+    lassign $entry kind object pin
     if {($kind eq "register" && $object in $eco_registers) == $first} {
-      lappend endpoints [list $kind $object $pin [parse_tree $tree_text]]
+      lappend endpoints [list $kind $object $pin $trees]
     }
   }
 }
@@ -233,19 +247,19 @@ proc tree_uses {tree name} {
   return 0
 }
 
+# the new registers go to spare flip-flops in the island nearest the cells that
+# read them, with the gates of their own D
 foreach register $eco_registers {
   set readers {}
-  set own_needs {dff 1}
+  set own_trees {}
   foreach endpoint $endpoints {
-    lassign $endpoint kind object pin tree
+    lassign $endpoint kind object pin trees
     if {$kind eq "register" && $object eq $register} {
-      dict for {gate count} [tree_needs $tree] {
-        dict incr own_needs $gate $count
-      }
+      set own_trees $trees
       continue
     }
     dict for {leaf data} $eco_leaves {
-      if {[lindex $data 0] eq "register" && [lindex $data 1] eq $register && [tree_uses $tree $leaf]} {
+      if {[lindex $data 0] eq "register" && [lindex $data 1] eq $register && [tree_uses [lindex $trees 0] $leaf]} {
         lappend readers [endpoint_point $kind $object $pin]
       }
     }
@@ -259,7 +273,7 @@ foreach register $eco_registers {
     set x [expr {$x + [lindex $point 0] / [llength $readers]}]
     set y [expr {$y + [lindex $point 1] / [llength $readers]}]
   }
-  set island [nearest_island [list $x $y] $own_needs]
+  set island [lindex [nearest_island [list $x $y] $own_trees {dff 1}] 0]
   dict set spare_flops $register [take $island dff]
   puts $report "register $register: [[dict get $spare_flops $register] getName] in island $island"
 }
@@ -361,7 +375,7 @@ proc build {tree island} {
 }
 
 foreach endpoint $endpoints {
-  lassign $endpoint kind object pin tree
+  lassign $endpoint kind object pin trees
   if {[dict exists $spare_flops $object]} {
     set inst [dict get $spare_flops $object]
     set point [centre $inst]
@@ -369,8 +383,7 @@ foreach endpoint $endpoints {
     set inst [$block findInst $object]
     set point [endpoint_point $kind $object $pin]
   }
-  set needs [tree_needs $tree]
-  set island [nearest_island $point $needs]
+  lassign [nearest_island $point $trees] island tree
   set net [build $tree $island]
   if {$kind eq "port"} {
     utl::error FLW 929 "ECO: output port $object changes; the plan handles register, clock gate and macro pins"
@@ -378,7 +391,7 @@ foreach endpoint $endpoints {
   set iterm [$inst findITerm $pin]
   set old [$iterm getNet]
   connect_pin $iterm $net
-  puts $report "endpoint $object $pin: [expr {$old eq "NULL" ? "unconnected" : [$old getName]}] -> [$net getName], gates from island $island"
+  puts $report "endpoint $object $pin: [expr {$old eq "NULL" ? "unconnected" : [$old getName]}] -> [$net getName], gates from island $island: $tree"
 }
 foreach flop [dict values $spare_flops] {
   lappend used $flop
@@ -450,7 +463,7 @@ for {set round 0} {$round < 4} {incr round} {
     lassign [split $pin_name /] inst_name pin
     set inst [$block findInst $inst_name]
     set iterm [$inst findITerm $pin]
-    set island [nearest_island [centre $inst] {buf 1}]
+    set island [lindex [nearest_island [centre $inst] {{buf {tie}}}] 0]
     set buffer [take $island buf]
     set net [$iterm getNet]
     set output [new_net]

@@ -372,10 +372,11 @@ def endpoints(design, ignore):
 
 # circuit search
 
-def search(literals, target, leaves_count):
+def search(literals, target, leaves_count, limits):
     """Fewest spare gates for the target's truth table, as a tree.
 
-    literals: list of (description, table). Returns (cost, tree, usage) or None."""
+    literals: list of (description, table); limits: gates of each kind at hand.
+    Returns (cost, tree, usage) or None."""
     full = (1 << (1 << leaves_count)) - 1
     best = {}
     for description, table in literals:
@@ -384,7 +385,7 @@ def search(literals, target, leaves_count):
     level = {0: list(best)}
 
     def fits(usage):
-        return all(count <= SPARE_KINDS[kind][3] for kind, count in usage.items())
+        return all(count <= limits.get(kind, 0) for kind, count in usage.items())
 
     def merge(*usages):
         total = {}
@@ -400,7 +401,7 @@ def search(literals, target, leaves_count):
         for kind, (master, pins, function, limit) in SPARE_KINDS.items():
             if len(pins) == 4:
                 # four-input gates take literals only, which keeps the search small
-                if cost != 1:
+                if cost != 1 or limits.get(kind, 0) < 1:
                     continue
                 pairs = list(itertools.combinations_with_replacement(level[0], 2))
                 for first, second in itertools.combinations_with_replacement(pairs, 2):
@@ -681,19 +682,45 @@ def main():
                         leaves[name] = ("net", [(old_net, "pos")], "")
                         old_literals.append((f"{name}:pos", old_table))
                         names.append(f"{name}=the base's {old_net}")
-        result = None
-        if old_literals:
-            registers_only = [entry for entry in literals if entry[0].startswith("R") or entry[0] == "tie"]
-            result = search(old_literals + registers_only, target, count)
-        best = search(literals + old_literals, target, count)
-        if best is None:
+        # The tree with the fewest gates, and others that avoid its kinds, so
+        # that the layout can take one that its nearest island has free. The
+        # endpoint's own base net is preferred where it costs no more.
+        def best_with(limits):
+            preferred = None
+            if old_literals:
+                registers_only = [entry for entry in literals if entry[0].startswith("R") or entry[0] == "tie"]
+                preferred = search(old_literals + registers_only, target, count, limits)
+            any_tree = search(literals + old_literals, target, count, limits)
+            if preferred is not None and (any_tree is None or preferred[0] <= any_tree[0]):
+                return preferred
+            return any_tree
+
+        alternatives = []
+        usages = set()
+        queue = [{kind: entry[3] for kind, entry in SPARE_KINDS.items()}]
+        tried = set()
+        while queue and len(alternatives) < 8:
+            limits = queue.pop(0)
+            limits_key = tuple(sorted(limits.items()))
+            if limits_key in tried:
+                continue
+            tried.add(limits_key)
+            found = best_with(limits)
+            if found is None:
+                continue
+            usage_key = tuple(sorted(found[2].items()))
+            if usage_key not in usages:
+                usages.add(usage_key)
+                alternatives.append(found)
+            for kind, used in found[2].items():
+                queue.append(dict(limits, **{kind: used - 1}))
+        if not alternatives:
             fail(f"{' '.join(key)}: no tree of four spare gates or fewer")
-        if result is None or result[0] > best[0]:
-            result = best
-        cost, tree, usage = result
-        plans.append((key, tree))
+        alternatives.sort(key=lambda entry: entry[0])
+        plans.append((key, [tree for cost, tree, usage in alternatives]))
         report.append(f"{' '.join(key)}: {why}, {len(cone)} new nets in its cone, inputs "
-                      + ", ".join(names) + f"; {cost} spare gates: {tcl_tree(tree)}")
+                      + ", ".join(names) + "; trees: "
+                      + "; ".join(f"{cost} gates {tcl_tree(tree)}" for cost, tree, usage in alternatives))
 
     lines.append("set eco_registers {" + " ".join("{" + name + "}" for name in new_registers) + "}")
     lines.append("set eco_leaves {")
@@ -707,14 +734,15 @@ def main():
             lines.append(f"  {name} {{constant {data}}}")
     lines.append("}")
     lines.append("set eco_endpoints {")
-    for key, tree in plans:
-        tree_text = tcl_tree(tree)
-        if not tree_text.startswith("{"):
-            tree_text = "{" + tree_text + "}"
+    for key, trees in plans:
+        texts = []
+        for tree in trees:
+            text = tcl_tree(tree)
+            texts.append(text if text.startswith("{") else "{" + text + "}")
         if key[0] == "port":
-            lines.append(f"  {{port {{{key[1]}}} {{}} {tree_text}}}")
+            lines.append(f"  {{port {{{key[1]}}} {{}} {' '.join(texts)}}}")
         else:
-            lines.append(f"  {{{key[0]} {{{key[1]}}} {key[2]} {tree_text}}}")
+            lines.append(f"  {{{key[0]} {{{key[1]}}} {key[2]} {' '.join(texts)}}}")
     lines.append("}")
     with open(arguments.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
