@@ -41,6 +41,27 @@ boiro_cgra_lane_status,setup_slack_ns,0.137452
 boiro_cgra_lane_status,synth_cells,2134
 boiro_cgra_lane_status,timed_endpoints,6506
 boiro_cgra_lane_status,wire_length_um,108421
+boiro_cgra_strobe_hold,bench_cycles,3999
+boiro_cgra_strobe_hold,bench_lost_samples,0
+boiro_cgra_strobe_hold,bench_macs_per_cycle,32
+boiro_cgra_strobe_hold,bench_passthrough_cycles,5
+boiro_cgra_strobe_hold,bench_peak_end_ns,3613.73
+boiro_cgra_strobe_hold,bench_peak_start_ns,1752.1
+boiro_cgra_strobe_hold,bench_samples_in_per_cycle,4
+boiro_cgra_strobe_hold,bench_samples_out_per_cycle,4
+boiro_cgra_strobe_hold,cell_area_um2,804.072
+boiro_cgra_strobe_hold,core_area_um2,43521
+boiro_cgra_strobe_hold,die_area_um2,44481.8
+boiro_cgra_strobe_hold,excepted_endpoints,296
+boiro_cgra_strobe_hold,exceptions,14
+boiro_cgra_strobe_hold,hold_slack_ns,0.016719
+boiro_cgra_strobe_hold,max_delays_ns,0.909
+boiro_cgra_strobe_hold,period_ns,0.909
+boiro_cgra_strobe_hold,power_mw,80.4948
+boiro_cgra_strobe_hold,setup_slack_ns,0.148199
+boiro_cgra_strobe_hold,synth_cells,2138
+boiro_cgra_strobe_hold,timed_endpoints,6568
+boiro_cgra_strobe_hold,wire_length_um,111082
 boiro_tile,bench_cycles,3999
 boiro_tile,bench_lost_samples,0
 boiro_tile,bench_macs_per_cycle,32
