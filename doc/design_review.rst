@@ -248,7 +248,7 @@ Release 1.2, spare cells
 ------------------------
 
 Release 1.2 covers S4 and the base's part of S2. S1 and S3 concern the metal-only ECO
-of release 1.3 and stay open until it is made.
+of release 1.3 (section Release 1.3, metal-only ECO).
 
 .. list-table::
    :header-rows: 1
@@ -281,5 +281,58 @@ of release 1.3 and stay open until it is made.
        tile; every spare cell held in place from the clock tree on. The distance runs
        from a cell to the nearest cell of a complete island, over every cell but taps,
        fill, decap and the tiles, centre to centre (specification, section Spare cells).
-     - ``make check-spares``: largest distance 11.56 um in the tile against 16 um, 37.15
+     - ``make check-spares``: largest distance 11.56 um in the tile against 16 um, 37.91
        um at the top against 40 um
+
+Release 1.3, metal-only ECO
+---------------------------
+
+Release 1.3 covers S1, S3 and the ECO's part of S2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - ``passthrough`` strobes before it writes ``SEQUENCE``, so with strobes held its
+       route becomes active four edges after the stream and about six samples a lane
+       reach idle switches (``lost_samples`` above 0). ``egress_enable`` and
+       ``accumulate`` never write ``SEQUENCE``, so no strobe is taken and their lane
+       checks fail.
+     - serious
+     - The bench patch writes ``SEQUENCE`` ahead of the first strobe after each reset in
+       every run that lacked the write, with the value that the run relied on, and
+       removes or loosens no check. The interface's collision row for a strobe at
+       ``E0 + 5`` is rewritten, and the integration notes say that software must write
+       ``SEQUENCE`` after every core reset, even to keep the value 0.
+     - ECO sign-off ``bench`` with all 12 runs passing, ``passthrough`` with
+       ``lost_samples`` 0
+   * - S2 (ECO)
+     - The spare check written for the base fails on the ECO top by its own rules: used
+       spares have inputs off the tie net and outputs with loads, and the used islands
+       no longer reach every cell that they alone reached.
+     - serious
+     - The ECO writes its used spares with their nets, ``make spare-map-eco`` marks them
+       used in the ECO top's map, and the check holds them to those nets and reports the
+       distance to a free spare of each kind.
+     - ``make own-checks-eco`` (``check-spares`` on the ECO top, 6 used);
+       ``make check-spares-case`` (bad map fails)
+   * - S3
+     - An incremental route moves neighbouring wires and clock trunks of nets that the
+       ECO never touched, whatever their wire type: the 1.1 ECO rerouted 169 nets for
+       164 of its own. A moved ``clk`` trunk on the north edge shifts the array's clock
+       arrival, which flat hold cannot absorb with no cells to add.
+     - serious
+     - The changed nets lose their wires. A scratch session from the patched DEF holds
+       every other net as special wiring with its own shapes, routes the changed nets on
+       M2 to M5, and their wiring is spliced into the patched DEF, which fails if any
+       other net or any cell differs from the 1.2 top. The configuration freezes V5 to
+       M9 and the base layers; flat timing and array skew run on the ECO top.
+     - ECO sign-off ``frozen`` (``base_layers``, layers V5 to V9, 0 changes) and
+       ``goals`` (``nets_rerouted`` equal to the 12 changed nets); ``make
+       own-checks-eco`` (flat timing)

@@ -5,19 +5,20 @@ Boiro-CGRA integration notes
 instances, delivered as a single block of 297.378 x 149.58 um for a chip that carries
 four of them. The chip team places it as a macro, feeds its supplies from the bumps
 directly above it, drives its two clocks and two resets, and times its ports against the
-budgets below. These notes are for release 1.2, a new base of both levels with
-``LANE_STATUS`` in the RTL and spare cells at both levels (run record Base 1.2). Every
-figure here comes from the release run of release 1.2 (run record Release 1.2), unless
+budgets below. These notes are for release 1.3: the tile of release 1.2 and the routed
+1.2 top with a metal-only ECO that holds strobes after a core reset until ``SEQUENCE``
+is written (section Strobes held after a core reset, run record Strobe hold ECO). Every
+figure here comes from the release run of release 1.3 (run record Release 1.3), unless
 the text names another run.
 
 Hand-off set
 ------------
 
-``make handoff`` builds the set of release 1.2 into ``build/handoff/`` from the
-signed-off layouts of both levels and from sign-off's extraction. It refuses to run
-unless both whole sign-off runs passed. ``boiro_cgra/RELEASE`` names the release and
-the sign-off run of the top, and ``MANIFEST.sha256`` lists every file with its
-checksum. The sets of releases 1.1 and 1.0.1 are built at their own commits.
+``make handoff`` builds the set of release 1.3 into ``build/handoff/`` from the
+signed-off layouts of the 1.2 tile and the ECO top and from sign-off's extraction. It
+refuses to run unless both whole sign-off runs passed. ``boiro_cgra/RELEASE`` names the
+release and the sign-off run of the top, and ``MANIFEST.sha256`` lists every file with
+its checksum. The sets of releases 1.2, 1.1 and 1.0.1 are built at their own commits.
 
 .. list-table::
    :header-rows: 1
@@ -50,7 +51,8 @@ checksum. The sets of releases 1.1 and 1.0.1 are built at their own commits.
      - pin order: edge, position, layer, pin
      -
    * - ``boiro_cgra/boiro_cgra.spares``
-     - spare map of the top: island, instance, cell, origin, orientation, state
+     - spare map of the ECO top: island, instance, cell, origin, orientation, state, and
+       the nets of each used spare
      -
    * - ``boiro_cgra/ir_drop_vdd.png``, ``ir_drop_vss.png``
      - static drop maps of both levels at 1.25 times the peak run's power
@@ -80,8 +82,9 @@ both clocks at 10 ns. Mode ``scan`` runs both clocks at 10 ns with ``scan_en`` f
 that it times the changes of ``scan_en`` between shift and capture. Each timing model is
 written in a session with only its own corner loaded, from the constraints without
 driving cells, on sign-off's parasitics of that corner. The pin orders and spare maps of
-both levels are also kept in the repository, in ``handoff/``, and the drop maps in
-``doc/images/``.
+both levels are also kept in the repository, in ``handoff/`` (the ECO top's map as
+``boiro_cgra_strobe_hold.spares``, that of the 1.2 top as ``boiro_cgra.spares``), and
+the drop maps in ``doc/images/``.
 
 The SDC files hold every constraint with the mean clock arrival resolved to a register
 pin (``-reference_pin``), so they read without the sign-off command's own SDC procedures. They
@@ -90,7 +93,7 @@ apply to the block's own netlist and SPEF, not to the chip.
 ``make handoff-read`` reads the top's views as the chip team does: the abstract in a
 scratch session of the placer and the timing models in one of the timer, with four
 arrays in a scratch chip netlist (``tests/cases/soc_four_arrays.v``). What it read is in
-the run record Release 1.2.
+the run record Release 1.3.
 
 Outline, pins and layers
 ------------------------
@@ -113,8 +116,8 @@ Outline, pins and layers
 
 The abstract is of class BLOCK with its origin at the lower left corner. Signal pins
 stand on the edges as below. The pin order in ``boiro_cgra.pins`` gives the position of
-each along its edge, counted from the west or the south end. Release 1.2 keeps every
-pin where releases 1.0 and 1.1 had it.
+each along its edge, counted from the west or the south end. Releases 1.2 and 1.3
+keep every pin where releases 1.0 and 1.1 had it.
 
 .. list-table::
    :header-rows: 1
@@ -244,10 +247,10 @@ constraints bound each reset from its pin to its synchronizer by one ``clk`` per
      - registers are reset from the fourth ``clk`` edge after it falls; it must stay
        low for two ``clk`` edges at least
      - with ``E0`` the first edge at which the synchronizer samples it high, ``E0 + 4``
-       is the last edge in reset; samples, strobes and register accesses are first
-       taken at ``E0 + 5``
-     - contexts, PEs, links, ``LANE_CONTROL``, ``SEQUENCE``, ``STATUS``; an access in
-       progress stops
+       is the last edge in reset; samples and register accesses are first taken at
+       ``E0 + 5``, strobes only after the first ``SEQUENCE`` write
+     - contexts, PEs, links, ``LANE_CONTROL``, ``SEQUENCE``, ``STATUS``,
+       ``LANE_STATUS``, the strobe hold; an access in progress stops
    * - ``rst_rp_n``
      - the ``clk_rp`` side is reset at once
      - with ``P0`` the first ``clk_rp`` edge at which the synchronizer samples it high,
@@ -268,7 +271,7 @@ The register port is reached over ``rp_*`` on ``clk_rp`` with a four-phase reque
 acknowledge. Addresses count 32-bit registers, and reads of unused addresses and bits
 return 0. The interface document gives every field and the outcome of each collision.
 
-.. list-table:: Register map of release 1.2
+.. list-table:: Register map of release 1.3
    :header-rows: 1
 
    * - address
@@ -302,6 +305,24 @@ return 0. The interface document gives every field and the outcome of each colli
 select, and bit ``k`` of ``egress_seen`` at the edge that ends a cycle in which
 ``out_valid[k]`` is high. A write of ones clears them, a set wins over a clear at the
 same edge, a core reset clears them and a register-port reset leaves them.
+
+Strobes held after a core reset
+-------------------------------
+
+Release 1.3 changes one behaviour. After a core reset the sequencer ignores
+``phase_strobe`` until software writes ``SEQUENCE``: such a strobe is not counted, the
+step does not advance and no swap reaches the tiles, exactly as a strobe during the
+reset. Up to release 1.2 every step named shadow 0 after a reset, so a frame timer that
+already ran swapped shadow 0 into every tile on each strobe while software was still
+loading the shadows.
+
+Software must therefore write ``SEQUENCE`` after every core reset, even to keep the
+value 0, before it relies on strobes. If the write is performed at edge ``W``, a strobe
+sampled at ``W`` is still ignored, and one sampled at ``W + 1`` is the first taken and
+uses the written contents. No write can be performed before ``E0 + 6``, so no strobe is
+taken before ``E0 + 7``. A register-port reset alone does not hold strobes again. No
+register changed its address or fields, and the hold itself cannot be read. The
+interface document, section Collisions, gives every case.
 
 Scan
 ----
@@ -391,15 +412,36 @@ LVT. The tile has 16 islands on a 4 x 4 grid, the top 15, one at each crossing o
 strips and channels. Every cell of the tile lies within 16 um of an island's cell, and
 every cell of the top's own within 40 um.
 
-``handoff/boiro_tile.spares`` and ``handoff/boiro_cgra.spares``, written by ``make
-spare-map`` from the final DEFs and copied into the hand-off set, list each spare:
-island, instance, cell, origin in um, orientation, and whether it is free or used with
-its nets. In release 1.2 every spare is free. A spare gate's inputs are on its island's
+``handoff/boiro_tile.spares`` and ``handoff/boiro_cgra_strobe_hold.spares``, written
+by ``make spare-map`` from the final DEFs and copied into the hand-off set (the second as
+``boiro_cgra.spares``), list each spare: island, instance, cell, origin in um,
+orientation, and whether it is free or used with its nets. ``handoff/boiro_cgra.spares``
+is the map of the 1.2 top, in which every spare is free. A free spare gate's inputs are on its island's
 tie net (``spare_N_tie_lo``) and its output is open. A spare flip-flop has ``D`` on the
 tie net, ``SE`` on ``scan_en`` and ``CLK`` on a leaf of ``clk`` below no clock gate, and
 it stands in a scan chain, so a fix that uses it changes its ``D`` and ``QN`` nets. The
 spare flip-flops count in the chain lengths below. The chip sees the spares only as
 cells of the block's GDS and netlist, and in the scan chains.
+
+Release 1.3 uses six spares of the top, all in island 12 of the north strip, beside the
+strobe register. The tile's spares are all free.
+
+.. list-table:: Spares used by release 1.3
+   :header-rows: 1
+
+   * - spare
+     - function
+   * - ``spare_12_dff_0`` (``SDFHx1``)
+     - the strobe hold bit ``sequence_written``; it stays in its scan chain
+   * - ``spare_12_aoi`` (``AOI22x1``), ``spare_12_and`` (``AND2x2``), ``spare_12_nor_0``
+       (``NOR2x1``)
+     - the bit's next state: cleared in core reset, set by a ``SEQUENCE`` write
+   * - ``spare_12_inv_0`` (``INVx1``), ``spare_12_nor_1`` (``NOR2x1``)
+     - the strobe register's ``D``, masked by the bit
+
+Island 12 keeps one ``SDFHx1``, two ``NAND2x1``, one ``INVx1``, the ``OR2x2``,
+``XOR2x1``, ``OAI22x1`` and both ``BUFx4`` free. Every other island of the top is
+complete.
 
 Port timing
 -----------
@@ -466,15 +508,15 @@ propagated and no external delay, the timer's reading of the models gives:
      - 905.5; 91.2
    * - ``phase_strobe``
      - latest arrival; hold
-     - 920.8; 98.8
-     - 945.2; 83.1
+     - 871.4; 57.7
+     - 920.3; 62.8
    * - ``rp_req``, ``rp_we``, ``rp_addr``, ``rp_wdata``
      - latest arrival; hold
-     - 3,852.2; 42.0
-     - 3,928.0; 33.2
+     - 3,852.5; 42.9
+     - 3,928.2; 33.7
    * - ``scan_in``
      - latest arrival; hold
-     - 912.2; 136.8
+     - 912.2; 136.9
      - 932.1; 94.7
    * - ``out_data``
      - clock to output, latest; earliest
@@ -486,12 +528,19 @@ propagated and no external delay, the timer's reading of the models gives:
      - 299.1; 228.5
    * - ``rp_ack``, ``rp_rdata``
      - clock to output, latest; earliest
-     - 239.4; 199.6
-     - 126.6; 107.6
+     - 240.3; 200.5
+     - 127.0; 108.0
    * - ``scan_out``
      - clock to output, latest; earliest
-     - 474.5; 346.8
-     - 262.2; 185.8
+     - 474.5; 347.8
+     - 262.2; 186.2
+
+Against release 1.2, only ``phase_strobe`` moved by more than a picosecond. Its path
+into the strobe register now passes the ECO's inverter and NOR in island 12, so it must
+arrive 49.4 ps earlier at SS (871.4 against 920.8 ps) and 24.9 ps earlier at FF, and it
+needs 41.1 ps less hold at SS (57.7 against 98.8 ps) and 20.3 ps less at FF. The
+register port's and the scan ports' figures moved by up to 1 ps with the extraction of
+the wires beside the new ones. The tile's views are those of release 1.2.
 
 Against release 1.1, the inputs need less hold at the pin (``in_data`` 120.6 ps at SS
 against 188.6 ps), and the top's registers arrive earlier (section Clocks).
@@ -525,4 +574,5 @@ What was not checked
   cannot be seen at the top's ports.
 - The array has 129,206 placed instances against the plan's estimate of about 205,000.
   The specification's section Size gives the counts.
-- No spare cell is used in release 1.2, so no fix has yet been wired from them.
+- The strobe hold was checked in the bench, in gate simulation of the ECO top's netlist
+  and by the equivalence proofs of sign-off, not in silicon or at the chip.

@@ -217,6 +217,11 @@ a core reset.
      - ``last_step``
      - after this step the sequencer returns to step 0
 
+From release 1.3 a write to ``SEQUENCE``, of any value, also lets the sequencer take
+strobes after a core reset. Until the first such write, strobes are ignored and not
+counted (specification, section Phase sequencer), so software must write ``SEQUENCE``
+after every core reset, even to keep the value 0.
+
 .. list-table:: ``STATUS``
    :header-rows: 1
 
@@ -441,7 +446,16 @@ Collisions
    * - strobe during a core reset
      - ignored and not counted
    * - strobe at the first edge after the core reset (``E0 + 5``)
-     - taken
+     - taken up to release 1.2; ignored and not counted from release 1.3, because no
+       ``SEQUENCE`` write can be performed before ``E0 + 6``
+   * - strobe after a core reset and before the first ``SEQUENCE`` write (release 1.3)
+     - ignored and not counted: the step does not advance and no swap is sent
+   * - first ``SEQUENCE`` write after a core reset, performed at ``W``, and a strobe
+       sampled at ``W`` (release 1.3)
+     - the strobe is ignored; a strobe sampled at ``W + 1`` is the first taken, and it
+       uses the new contents
+   * - register-port reset alone after ``SEQUENCE`` was written (release 1.3)
+     - strobes are still taken, with no new write
    * - sample during a core reset
      - dropped and not counted as accepted
    * - sample at the first edge after the core reset (``E0 + 5``)
@@ -451,7 +465,7 @@ Collisions
    * - register write to ``LANE_CONTROL`` while samples flow
      - the new selects and enables apply from the edge after the write
    * - ``SEQUENCE`` written by an access performed at the edge that samples a strobe
-       (``s``)
+       (``s``), once strobes are taken
      - the strobe uses the new contents
    * - ``SEQUENCE`` written at ``s + 1``, the edge at which the sequencer takes the
        strobe
@@ -461,9 +475,12 @@ Collisions
        them after it
    * - core reset after the core acknowledged an access
      - the access completes with the value from before the reset, and is not served again
-   * - access performed at the first edge at which the core's registers are reset
-     - acknowledged; a read returns the value from before the reset, and a write is
-       lost to the reset
+   * - access due at the first edge at which the core's registers are reset
+     - not performed there, and served again after the reset against the reset values
+       (up to release 1.2 this row said that the access was performed and acknowledged
+       there, which the RTL never did)
+   * - ``SEQUENCE`` write not yet performed when a core reset arrives (release 1.3)
+     - served again after the reset, and then releases the strobes
    * - core reset before the core acknowledged an access
      - the access is served after the reset, against the reset values
    * - register-port reset after the core started a write

@@ -383,6 +383,22 @@ equals ``last_step`` and otherwise counts up, modulo 8, so a step beyond a newly
 ``last_step`` runs on to 7 first. A strobe whose step names shadow 3 is counted and
 advances the step, and the tiles ignore its swap.
 
+From release 1.3 the sequencer takes strobes only once ``SEQUENCE`` has been written
+since the last core reset. A core reset clears an internal bit, ``sequence_written``,
+at every edge at which the core is in reset, and a register write to ``SEQUENCE`` sets
+it at the edge that performs the write (``W``). Nothing else changes it, so a
+register-port reset alone leaves it as it is, and no register shows it. The strobe
+register samples ``phase_strobe`` together with the bit as it stood before the edge.
+While the bit is clear, a strobe is ignored exactly as one in reset is: it is not
+counted, the step does not advance and no swap is sent. A strobe sampled at ``W``
+itself is therefore still ignored, and the first strobe taken is one sampled at
+``W + 1``. It is counted at ``W + 2`` and uses the contents that the write gave,
+because the sequencer reads ``SEQUENCE`` at that edge. A write of the value that
+``SEQUENCE`` already holds, 0 after a reset included, sets the bit as well. A
+``SEQUENCE`` write that a core reset cuts off before it is performed is served again
+after the reset (section Core reset) and sets the bit then. Once the bit is set, later
+writes keep the timing above.
+
 Context loader
 ~~~~~~~~~~~~~~
 
@@ -504,7 +520,10 @@ normally from ``E0 + 5``.
    * - sample on ``in_valid``
      - accepted; a sample sampled at ``E0 + 4`` is dropped
    * - ``phase_strobe``
-     - counted as a strobe; one at ``E0 + 4`` is ignored
+     - counted as a strobe, up to release 1.2; one at ``E0 + 4`` is ignored. From
+       release 1.3 strobes are ignored until ``SEQUENCE`` is written (section Phase
+       sequencer), and a write is performed at ``E0 + 6`` at the earliest, so the first
+       strobe is taken at ``E0 + 7`` at the earliest
    * - register access
      - starts, if its synchronized request is high
 
@@ -514,13 +533,14 @@ for at least two ``clk`` edges.
 While the core is in reset, ingress samples are dropped and not counted as accepted,
 egress valids are low, strobes are ignored and the register port starts no access.
 A core reset clears the contexts, the PEs, the links, ``LANE_CONTROL``, ``SEQUENCE``,
-``STATUS`` and, from release 1.1, ``LANE_STATUS``, and stops any access in progress.
-No ``LANE_STATUS`` bit is set at an edge at which the core is in reset. The first edge at which the
-registers are reset still performs an access that reaches it and sets the acknowledge
-level: a read returns the value from before the reset, and a write is lost to the
-reset, which clears its target at the same edge. Later edges in reset perform nothing. An access that the core acknowledged
-before the reset completes with the value from before it. An access not yet
-acknowledged is served again after the reset, against the reset values.
+``STATUS``, from release 1.1 ``LANE_STATUS`` and from release 1.3 ``sequence_written``,
+and stops any access in progress.
+No ``LANE_STATUS`` bit is set at an edge at which the core is in reset. No edge in
+reset performs an access, the first one included: an access due at the first edge at
+which the registers are reset is neither performed nor acknowledged there. An access
+that the core acknowledged before the reset completes with the value from before it.
+An access not yet acknowledged is served again after the reset, against the reset
+values.
 
 Register-port reset
 ~~~~~~~~~~~~~~~~~~~
@@ -748,6 +768,15 @@ gates, tie cells and tie nets are ``dont_touch``. The flip-flops are not, becaus
 tree builder stops on a ``dont_touch`` sink. Every spare cell is held in place from the
 clock tree on, because the timing repair after the tree moves cells far.
 
+Release 1.3 uses six spares of the top (section RTL freeze). The flip-flop that holds
+``sequence_written`` keeps its place in its scan chain, with ``SI``, ``SE`` and ``CLK``
+as they were, so the chains keep their lengths and inversions, and in function mode its
+``D`` takes the bit's next state. Its ``QN`` drives the chain's next element as before
+and now also the new gates. The spare maps name the used spares with their nets. The
+distance rule below binds on a base layout. On a layout with used spares the check holds
+each used spare to the map's nets and reports, for each kind, the largest distance to a
+free spare of that kind.
+
 Every cell of a level except taps, fill, decap and the tiles must lie within a
 Manhattan distance of the nearest cell of a complete island: 16 um in the tile and 40 um
 at the top. The check measures from cell centre to cell centre, which overstates the
@@ -844,3 +873,11 @@ ECO. The base of release 1.2 is built again from the RTL, so the function that r
 1.1 carries in its layout now stands in ``rtl/``, ``model/`` and ``tb/`` as the ECO's
 patches gave it, with no other change. Spare cells are not in the RTL: the layout flow
 adds them (section Spare cells).
+
+Release 1.3 leaves ``rtl/``, ``model/`` and ``tb/`` as release 1.2 has them, so that
+the build still gives the 1.2 databases. Its change, the strobe hold of section Phase
+sequencer, is made in metal alone on the routed 1.2 top, with spare cells, as a fix
+after tape-out would be. The RTL, model and testbench changes stand as patches in
+``eco/strobe_hold/``, which the build applies to a copy. In the RTL the bit is a
+flip-flop without reset that is cleared while the core reset is asserted, because the
+spare ``SDFHx1`` that holds it in the layout has no reset pin.

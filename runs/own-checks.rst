@@ -98,6 +98,13 @@ failed as it should. The inputs were scratch copies outside the repository.
        nets: 1 used, 2 wrong: spare_0_buf_0 A on spare_0_tie_lo (map n_logic),
        spare_0_buf_0 Y on nothing (map n_eco)`` is added, exit 1. The base and its ECO
        pass, exit 0.
+   * - four-state check of a register without reset (``make four-state-probe-case``)
+     - the patched RTL of release 1.3 with the core reset's clear taken out of
+       ``sequence_written``, which then stays unknown from power-up until the first
+       write, with the bench watching that bit
+     - ``FAIL: the probed register is unknown at clk edge E0 + 5`` and at each edge after
+       it, then ``FOUR-STATE FAIL``. The target runs in ``make own-checks-eco`` and
+       passes when it sees that failure; the patched RTL itself passes.
 
 The placed tile of commit ffa5985 served as the good input in the first four
 cases. The scan, four-state, flat timing and SLVT checks took the netlists of the

@@ -261,3 +261,23 @@ before global routing. The record of each run gives its cause and what followed.
      - 0
      - tile 2,256.2; top 804.1 of own cells and 29,788 of tiles
      - :doc:`release-1.2`
+   * - 1.3 strobe hold ECO, spares from islands 12 and 11, sign-off without the bench
+     - ``boiro_cgra_strobe_hold``
+     - ECO routed; the strobe mask took two NORs from island 11, 62 um away; frozen 0 changes, 12 nets rerouted; equiv, rtl and slack pass
+     - +148.3
+     - 0
+     - +16.6
+     - 0
+     - 0
+     - 804.1 of own cells, 0 added
+     - :doc:`eco-strobe-hold`
+   * - 1.3 strobe hold ECO, several trees an endpoint, all spares from island 12, whole sign-off
+     - ``boiro_cgra_strobe_hold``
+     - whole sign-off: 30 passed, record failed (no row yet), then PASS with ``--record``; own checks pass on the ECO top
+     - +148.2
+     - 0
+     - +16.7
+     - 0
+     - 0
+     - 804.1 of own cells, 0 added, 11 nets rerouted
+     - :doc:`eco-strobe-hold`
