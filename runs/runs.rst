@@ -281,3 +281,13 @@ before global routing. The record of each run gives its cause and what followed.
      - 0
      - 804.1 of own cells, 0 added, 11 nets rerouted
      - :doc:`eco-strobe-hold`
+   * - release 1.3, ``make signoff`` and ``--release`` from a clean clone of 3e4b16b
+     - all three
+     - whole sign-off of the tile, the 1.2 top and the ECO top, own checks on both tops, release sign-off, hand-off and its reading, PASS
+     - tile +24.6, 1.2 top +148.4, ECO top +148.2
+     - 0
+     - tile +8.9, 1.2 top +16.6, ECO top +16.7
+     - 0
+     - 0
+     - tile 2,256.2; top 804.1 of own cells, 0 added by the ECO
+     - :doc:`release-1.3`
