@@ -35,6 +35,7 @@ module boiro_cgra
   logic [LANES-1:0]      egress_enable;
   logic [15:0]           step_shadow;
   logic [2:0]            last_step;
+  logic                  sequence_written;
   logic [15:0]           strobe_count;
   logic [2:0]            next_step;
   logic                  write_perform;
@@ -124,6 +125,7 @@ module boiro_cgra
     .egress_enable  (egress_enable),
     .step_shadow    (step_shadow),
     .last_step      (last_step),
+    .sequence_written (sequence_written),
     .write_perform  (write_perform),
     .access_address (access_address),
     .access_data    (access_data)
@@ -145,6 +147,7 @@ module boiro_cgra
     .reset        (north_reset),
     .scan_en      (scan_en),
     .phase_strobe (phase_strobe),
+    .sequence_written (sequence_written),
     .step_shadow  (step_shadow),
     .last_step    (last_step),
     .swap         (swap),

@@ -3,6 +3,7 @@ module cgra_phase_sequencer (
   input  logic        reset,
   input  logic        scan_en,
   input  logic        phase_strobe,
+  input  logic        sequence_written,
   input  logic [15:0] step_shadow,
   input  logic [2:0]  last_step,
   output logic        swap,
@@ -21,7 +22,7 @@ module cgra_phase_sequencer (
       swap <= 1'b0;
     end
     else begin
-      strobe <= phase_strobe;
+      strobe <= phase_strobe & sequence_written;
       swap <= strobe;
     end
   end

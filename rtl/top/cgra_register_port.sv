@@ -20,6 +20,7 @@ module cgra_register_port
   output logic [LANES-1:0]      egress_enable,
   output logic [15:0]           step_shadow,
   output logic [2:0]            last_step,
+  output logic                  sequence_written,
   output logic                  write_perform,
   output logic [15:0]           access_address,
   output logic [WORD_WIDTH-1:0] access_data
@@ -181,6 +182,12 @@ module cgra_register_port
       step_shadow <= access_data[15:0];
       last_step <= access_data[18:16];
     end
+  end
+
+  // set by a SEQUENCE write; the core reset clears it synchronously, because the
+  // spare flip-flop that holds it in the layout has no reset pin
+  always_ff @(posedge clk) begin
+    sequence_written <= ~core_reset & (sequence_written | sequence_load);
   end
 
   // register reads
