@@ -7,6 +7,7 @@
     "rtl/common/reset_sync.sv",
     "rtl/tile/pe_multiplier.sv",
     "rtl/tile/tile_pe.sv",
+    "rtl/tile/tile_delay_pointer.sv",
     "rtl/tile/tile_delay_line.sv",
     "rtl/tile/tile_switch.sv",
     "rtl/tile/tile_context.sv",

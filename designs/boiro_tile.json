@@ -5,6 +5,7 @@
     "rtl/common/clock_gate.sv",
     "rtl/tile/pe_multiplier.sv",
     "rtl/tile/tile_pe.sv",
+    "rtl/tile/tile_delay_pointer.sv",
     "rtl/tile/tile_delay_line.sv",
     "rtl/tile/tile_switch.sv",
     "rtl/tile/tile_context.sv",

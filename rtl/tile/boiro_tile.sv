@@ -39,6 +39,7 @@ module boiro_tile
 
   logic [SWITCH_OUTPUTS-1:0][SOURCE_WIDTH-1:0]   select;
   logic [PE_OPERANDS-1:0][DELAY_FIELD_WIDTH-1:0] delay;
+  logic [PE_OPERANDS-1:0][DELAY_FIELD_WIDTH-1:0] next_delay;
   pe_settings_t [1:0]                            pe_settings;
   logic                                          phase_start;
 
@@ -46,6 +47,8 @@ module boiro_tile
   logic [SWITCH_OUTPUTS-1:0][WORD_WIDTH-1:0]     switch_data;
   logic [PE_OPERANDS-1:0]                        operand_valid;
   logic [PE_OPERANDS-1:0][WORD_WIDTH-1:0]        operand_data;
+  logic [DELAY_DEPTH-1:0]                        write_select;
+  logic [$clog2(DELAY_DEPTH)-1:0]                next_pointer;
 
   logic                                          pe0_valid;
   logic [HALF_WIDTH-1:0]                         pe0_result;
@@ -69,6 +72,7 @@ module boiro_tile
     .ctx_shadow  (ctx_shadow),
     .select      (select),
     .delay       (delay),
+    .next_delay  (next_delay),
     .pe_settings (pe_settings),
     .phase_start (phase_start)
   );
@@ -98,57 +102,78 @@ module boiro_tile
   assign west_out_valid = switch_valid[OUT_WEST];
   assign west_out_data = switch_data[OUT_WEST];
 
-  // operand delay lines
+  // operand delay lines and their shared write pointer
+  tile_delay_pointer #(
+    .DELAY_DEPTH (DELAY_DEPTH)
+  ) u_delay_pointer (
+    .clk          (clk),
+    .rst          (rst_q),
+    .write_select (write_select),
+    .next_pointer (next_pointer)
+  );
+
   tile_delay_line #(
     .DELAY_DEPTH (DELAY_DEPTH)
   ) u_delay_line_0 (
-    .clk       (clk),
-    .rst       (rst_q),
-    .scan_en   (scan_en),
-    .delay     (delay[0]),
-    .in_valid  (switch_valid[OUT_PE0_A]),
-    .in_data   (switch_data[OUT_PE0_A]),
-    .out_valid (operand_valid[0]),
-    .out_data  (operand_data[0])
+    .clk          (clk),
+    .rst          (rst_q),
+    .scan_en      (scan_en),
+    .delay        (delay[0]),
+    .next_delay   (next_delay[0]),
+    .write_select (write_select),
+    .next_pointer (next_pointer),
+    .in_valid     (switch_valid[OUT_PE0_A]),
+    .in_data      (switch_data[OUT_PE0_A]),
+    .out_valid    (operand_valid[0]),
+    .out_data     (operand_data[0])
   );
 
   tile_delay_line #(
     .DELAY_DEPTH (DELAY_DEPTH)
   ) u_delay_line_1 (
-    .clk       (clk),
-    .rst       (rst_q),
-    .scan_en   (scan_en),
-    .delay     (delay[1]),
-    .in_valid  (switch_valid[OUT_PE0_B]),
-    .in_data   (switch_data[OUT_PE0_B]),
-    .out_valid (operand_valid[1]),
-    .out_data  (operand_data[1])
+    .clk          (clk),
+    .rst          (rst_q),
+    .scan_en      (scan_en),
+    .delay        (delay[1]),
+    .next_delay   (next_delay[1]),
+    .write_select (write_select),
+    .next_pointer (next_pointer),
+    .in_valid     (switch_valid[OUT_PE0_B]),
+    .in_data      (switch_data[OUT_PE0_B]),
+    .out_valid    (operand_valid[1]),
+    .out_data     (operand_data[1])
   );
 
   tile_delay_line #(
     .DELAY_DEPTH (DELAY_DEPTH)
   ) u_delay_line_2 (
-    .clk       (clk),
-    .rst       (rst_q),
-    .scan_en   (scan_en),
-    .delay     (delay[2]),
-    .in_valid  (switch_valid[OUT_PE1_A]),
-    .in_data   (switch_data[OUT_PE1_A]),
-    .out_valid (operand_valid[2]),
-    .out_data  (operand_data[2])
+    .clk          (clk),
+    .rst          (rst_q),
+    .scan_en      (scan_en),
+    .delay        (delay[2]),
+    .next_delay   (next_delay[2]),
+    .write_select (write_select),
+    .next_pointer (next_pointer),
+    .in_valid     (switch_valid[OUT_PE1_A]),
+    .in_data      (switch_data[OUT_PE1_A]),
+    .out_valid    (operand_valid[2]),
+    .out_data     (operand_data[2])
   );
 
   tile_delay_line #(
     .DELAY_DEPTH (DELAY_DEPTH)
   ) u_delay_line_3 (
-    .clk       (clk),
-    .rst       (rst_q),
-    .scan_en   (scan_en),
-    .delay     (delay[3]),
-    .in_valid  (switch_valid[OUT_PE1_B]),
-    .in_data   (switch_data[OUT_PE1_B]),
-    .out_valid (operand_valid[3]),
-    .out_data  (operand_data[3])
+    .clk          (clk),
+    .rst          (rst_q),
+    .scan_en      (scan_en),
+    .delay        (delay[3]),
+    .next_delay   (next_delay[3]),
+    .write_select (write_select),
+    .next_pointer (next_pointer),
+    .in_valid     (switch_valid[OUT_PE1_B]),
+    .in_data      (switch_data[OUT_PE1_B]),
+    .out_valid    (operand_valid[3]),
+    .out_data     (operand_data[3])
   );
 
   // processing elements

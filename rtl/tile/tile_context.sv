@@ -12,6 +12,7 @@ module tile_context
   input  logic [1:0]                                    ctx_shadow,
   output logic [SWITCH_OUTPUTS-1:0][SOURCE_WIDTH-1:0]   select,
   output logic [PE_OPERANDS-1:0][DELAY_FIELD_WIDTH-1:0] delay,
+  output logic [PE_OPERANDS-1:0][DELAY_FIELD_WIDTH-1:0] next_delay,
   output pe_settings_t [1:0]                            pe_settings,
   output logic                                          phase_start
 );
@@ -179,6 +180,19 @@ module tile_context
   // outputs
   assign select = active_switch;
   assign delay = active_delay;
+
+  // the delays that govern the next cycle, for the delay lines' read pointers
+  always_comb begin
+    if (rst) begin
+      next_delay = '0;
+    end
+    else if (swap_enable) begin
+      next_delay = shadow_delay[swap_index];
+    end
+    else begin
+      next_delay = active_delay;
+    end
+  end
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
