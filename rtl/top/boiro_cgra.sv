@@ -33,6 +33,7 @@ module boiro_cgra
 
   logic [LANES-1:0]      ingress_select;
   logic [LANES-1:0]      egress_enable;
+  logic [LANES-1:0]      egress_status_valid;
   logic [15:0]           step_shadow;
   logic [2:0]            last_step;
   logic                  sequence_written;
@@ -120,7 +121,7 @@ module boiro_cgra
     .strobe_count   (strobe_count),
     .next_step      (next_step),
     .ingress_valid  (ingress_lane_valid),
-    .egress_valid   (out_valid),
+    .egress_valid   (egress_status_valid),
     .ingress_select (ingress_select),
     .egress_enable  (egress_enable),
     .step_shadow    (step_shadow),
@@ -180,6 +181,7 @@ module boiro_cgra
     .link_valid    (egress_link_valid),
     .link_data     (egress_link_data),
     .out_valid     (out_valid),
+    .status_valid  (egress_status_valid),
     .out_data      (out_data)
   );
 

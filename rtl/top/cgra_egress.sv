@@ -8,6 +8,7 @@ module cgra_egress
   input  logic [LANES-1:0]                 link_valid,
   input  logic [LANES-1:0][WORD_WIDTH-1:0] link_data,
   output logic [LANES-1:0]                 out_valid,
+  output logic [LANES-1:0]                 status_valid,
   output logic [LANES-1:0][WORD_WIDTH-1:0] out_data
 );
 
@@ -16,13 +17,16 @@ module cgra_egress
 
   assign lane_load = link_valid & egress_enable;
 
-  // lane valid
+  // Lane valid. The port register drives its pin alone; LANE_STATUS takes an
+  // equal copy, so that the north strip's load stays off the port's path.
   always_ff @(posedge clk) begin
     if (reset) begin
       out_valid <= '0;
+      status_valid <= '0;
     end
     else begin
       out_valid <= lane_load;
+      status_valid <= lane_load;
     end
   end
 
