@@ -286,7 +286,6 @@ clean-tile:
 
 # top level
 include $(ROOT)/flow/boiro_cgra/rules.mk
-include $(ROOT)/eco/strobe_hold/rules.mk
 
 # placed instances of each level, against the specification's sizes
 .PHONY: count picture ci
@@ -313,10 +312,9 @@ ir-images: ir-maps
 	cp $(BUILD)/own/ir_maps/VDD_drop.png $(ROOT)/doc/images/ir_drop_vdd.png
 	cp $(BUILD)/own/ir_maps/VSS_drop.png $(ROOT)/doc/images/ir_drop_vss.png
 
-# the whole sign-off: both levels rebuilt to GDS, the strobe hold ECO on the
-# 1.2 top, the sign-off command on each, then the project's own checks on
-# both tops, which also draw the IR maps; every step runs even after one
-# fails, and the target fails at the end if any did
+# the whole sign-off: both levels rebuilt to GDS, the sign-off command on
+# each, then the project's own checks, which also draw the IR maps; every
+# step runs even after one fails, and the target fails at the end if any did
 .PHONY: signoff handoff
 signoff:
 	@status=0; \
@@ -324,10 +322,7 @@ signoff:
 	signoff run signoff/boiro_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/boiro_tile_full || status=1; \
 	$(MAKE) --no-print-directory final-cgra || status=1; \
 	signoff run signoff/boiro_cgra.toml -j $(SIGNOFF_JOBS) --out build/signoff/boiro_cgra_full || status=1; \
-	$(MAKE) --no-print-directory eco-gds || status=1; \
-	signoff run signoff/boiro_cgra_strobe_hold.toml -j $(SIGNOFF_JOBS) --out build/signoff/boiro_cgra_strobe_hold_full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory own-checks-eco || status=1; \
 	[ $$status = 0 ] || echo "make signoff: a step above failed"; \
 	exit $$status
 
@@ -337,8 +332,7 @@ pin-orders:
 	python3 $(ROOT)/flow/scripts/pin_order.py $(TILE_BUILD)/final/6_final.def boiro_tile > $(ROOT)/handoff/boiro_tile.pins
 	python3 $(ROOT)/flow/scripts/pin_order.py $(CGRA_BUILD)/final.def boiro_cgra > $(ROOT)/handoff/boiro_cgra.pins
 
-# The hand-off set of release 1.3, the 1.2 tile and the ECO top, from the
-# signed-off layouts and sign-off's
+# The hand-off set of release 1.4, from the signed-off layouts and sign-off's
 # extraction: GDS, netlist, SPEF at each corner, SDC by mode (as the timer
 # holds it once the mean clock arrival is resolved), the tile's abstract and
 # timing views, the top's own abstract and timing views (mode func at each
@@ -347,12 +341,12 @@ pin-orders:
 # maps and the spare maps. MANIFEST.sha256 lists every file.
 HANDOFF = $(BUILD)/handoff
 HANDOFF_TILE_RUN = $(BUILD)/signoff/boiro_tile_full
-HANDOFF_RELEASE = 1.3
-HANDOFF_CGRA_RUN = $(ECO_SIGNOFF_RUN)
-HANDOFF_CGRA_GDS = $(ECO_GDS)
-HANDOFF_CGRA_DB = $(ECO_BUILD)/final.odb
-HANDOFF_CGRA_SPARES = $(ECO_SPARE_MAP)
-HANDOFF_OWN = $(ECO_OWN_BUILD)
+HANDOFF_RELEASE = 1.4
+HANDOFF_CGRA_RUN = $(BUILD)/signoff/boiro_cgra_full
+HANDOFF_CGRA_GDS = $(CGRA_GDS)
+HANDOFF_CGRA_DB = $(CGRA_BUILD)/final.odb
+HANDOFF_CGRA_SPARES = $(ROOT)/handoff/boiro_cgra.spares
+HANDOFF_OWN = $(BUILD)/own
 HANDOFF_VIEWS = $(ROOT)/flow/scripts/write_handoff_views.tcl
 handoff_corner_libs = $(strip $(if $(filter slow,$(1)),$(SYNTH_LIBS),$(subst _SS_,$(if $(filter fast,$(1)),_FF_,_TT_),$(SYNTH_LIBS))))
 handoff_spef = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT)).spef
@@ -420,8 +414,7 @@ handoff-read:
 
 # continuous integration: the bench and its mutants at both levels, the tile
 # through placement with its checks, spares and equivalence, the early
-# sign-off of both levels, and the strobe hold ECO's function checks and
-# early sign-off on its patched and resynthesized top
+# sign-off of both levels
 SIGNOFF_JOBS ?= 8
 ci:
 	signoff run signoff/boiro_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_tile_function
@@ -435,9 +428,6 @@ ci:
 	signoff run signoff/boiro_tile.toml --early build/boiro_tile/placed.def -j $(SIGNOFF_JOBS) --out build/signoff/ci_tile_early
 	$(MAKE) --no-print-directory abstract-tile synth-cgra
 	signoff run signoff/boiro_cgra.toml --early build/boiro_cgra/synth/boiro_cgra.v -D tile_views=build/boiro_tile -j $(SIGNOFF_JOBS) --out build/signoff/ci_cgra_early
-	$(MAKE) --no-print-directory eco-synth
-	signoff run signoff/boiro_cgra_strobe_hold.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_eco_function
-	signoff run signoff/boiro_cgra_strobe_hold.toml --early build/eco/strobe_hold/synth/boiro_cgra.v -D tile_views=build/boiro_tile -j $(SIGNOFF_JOBS) --out build/signoff/ci_eco_early
 
 # own checks of the sign-off
 -include $(ROOT)/tools/own_checks.mk

@@ -17,7 +17,6 @@ check_spares = python3 $(ROOT)/flow/scripts/check_spares.py --level $(1) --def $
 spare-map:
 	$(SPARE_MAP) $(SPARE_TILE_DEF) boiro_tile --out $(ROOT)/handoff/boiro_tile.spares
 	$(SPARE_MAP) $(SPARE_CGRA_DEF) boiro_cgra --out $(ROOT)/handoff/boiro_cgra.spares
-	$(MAKE) --no-print-directory spare-map-eco
 
 # The tile holds exactly 16 islands. The top's flow derives its count from the
 # free area, so only a floor of 12 is checked there.

@@ -24,9 +24,9 @@ proc timing_line {label} {
   return [format "%s: setup slow %.1f ps, hold slow %.1f ps, hold fast %.1f ps" $label \
     [worst_slack -corner slow -max] [worst_slack -corner slow -min] [worst_slack -corner fast -min]]
 }
-puts $report [timing_line "1.2 top on sign-off's parasitics"]
+puts $report [timing_line "start on sign-off's parasitics"]
 
-# the routed 1.2 top as it stands
+# the routed start as it stands
 set cells_before {}
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -230,7 +230,7 @@ proc endpoint_point {kind object pin} {
   }
   set inst [$block findInst $object]
   if {$inst eq "NULL"} {
-    utl::error FLW 923 "ECO: no instance $object in the 1.2 top"
+    utl::error FLW 923 "ECO: no instance $object in the start"
   }
   return [centre $inst]
 }
@@ -323,7 +323,7 @@ proc leaf_net {literal island} {
     }
     set net [$block findNet $net_name]
     if {$net eq "NULL"} {
-      utl::error FLW 927 "ECO: no net $net_name in the 1.2 top"
+      utl::error FLW 927 "ECO: no net $net_name in the start"
     }
     set length [distance [net_point $net] $place]
     if {$best_distance < 0 || $length < $best_distance} {
@@ -340,7 +340,7 @@ proc leaf_net {literal island} {
 set net_index 0
 proc new_net {} {
   global block net_index
-  set net [odb::dbNet_create $block "strobe_hold_net_$net_index"]
+  set net [odb::dbNet_create $block "$::env(ECO_NET_PREFIX)_$net_index"]
   incr net_index
   return $net
 }

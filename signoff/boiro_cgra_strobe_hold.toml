@@ -1,120 +1,0 @@
-include = ["signoff/boiro_cgra.limits.toml", "signoff/boiro_cgra.power.toml"]
-name = "boiro_cgra_strobe_hold"
-# the patched copy that make eco-source writes
-design = "$eco_src/design.json"
-
-# the routed tile's views; an early run before routing names the placed ones by -D
-[vars]
-tile_views = "build/boiro_tile/final"
-eco_src = "build/eco/strobe_hold/src"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/boiro_cgra.sdc", "constraints/boiro_cgra_drive.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/boiro_cgra.sdc", "constraints/boiro_cgra_drive.sdc"]
-
-[[macro]]
-name = "boiro_tile"
-lef = "$tile_views/boiro_tile.lef"
-gds = "build/boiro_tile/final/6_final.gds"
-lib = { slow = "$tile_views/boiro_tile_slow.lib", typical = "$tile_views/boiro_tile_typical.lib", fast = "$tile_views/boiro_tile_fast.lib" }
-
-[files]
-synth = "build/eco/strobe_hold/synth/boiro_cgra.v"
-def = "build/eco/strobe_hold/final.def"
-gds = "build/eco/strobe_hold/boiro_cgra.gds"
-
-# The routed 1.2 top, as signed off. The change's nets are short and lie in
-# the north strip, and the ECO routes them on M2 to M5 with pin access on M1.
-# M6 and M7, which carry the link wires and the clock trunks, and the grid's
-# M8 and M9 stay exactly as signed off.
-[frozen]
-start = "build/boiro_cgra/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
-
-# The change uses spare cells alone. The bound on rerouted nets is about
-# twice the estimate of 12: three or four nets inside the patch, the spare
-# flip-flop's D and QN nets, the strobe register's old D net, two or three
-# nets that gain a load, the used islands' tie nets and a repair buffer's net.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 24
-
-[[timing.port]]
-name = "*"
-input_ns = [0.0, 0.3]
-output_ns = [0.0, 0.3]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 4
-
-[[inserted]]
-hold = { scan_en = 0, "boiro_tile/scan_in[0]" = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched after global placement, and the top's share of each chain enters the tile's scan_in[0], which the tile reads only while scan_en is high"
-
-[[allow]]
-what = "constant_output"
-names = ["rp_rdata[19]", "rp_rdata[20]", "rp_rdata[21]", "rp_rdata[22]", "rp_rdata[23]", "rp_rdata[24]", "rp_rdata[25]",
-  "rp_rdata[26]", "rp_rdata[27]", "rp_rdata[28]", "rp_rdata[29]", "rp_rdata[30]", "rp_rdata[31]"]
-reason = "no register has bits above 18, and unused bits read 0"
-
-# register port
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_register_port.request_level*"]
-stages = 2
-reason = "request level from clk_rp, taken by the sync_2ff on clk"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_register_port.acknowledge_level*"]
-stages = 2
-reason = "acknowledge level from clk, taken by the sync_2ff on clk_rp"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_register_port.request_address*", "u_register_port.request_write*", "u_register_port.request_data*"]
-reason = "request words are held from the request level's rise until the acknowledge returns, and clk loads them under the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_register_port.read_data*"]
-reason = "read data is held from the acknowledge's rise until the next access, and clk_rp loads it under the synchronized acknowledge"
-
-# resets
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "rst_rp_n"]
-modes = ["func"]
-reason = "each asynchronous reset enters only its own two-stage reset_sync"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "rst_rp_n"]
-modes = ["shift"]
-reason = "while shifting, the reset synchronizers' flops take their data through the scan mux and the resets are held inactive by the tester"
-
-# The spare cells' outputs are left open, so the structure check finds no
-# constant output on them and they need no [[allow]] entry, which would fail
-# as a name that matches no finding.
