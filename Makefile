@@ -414,7 +414,8 @@ handoff-read:
 
 # continuous integration: the bench and its mutants at both levels, the tile
 # through placement with its checks, spares and equivalence, the early
-# sign-off of both levels
+# sign-off of both levels, and the co-simulation of the released and the
+# current tile
 SIGNOFF_JOBS ?= 8
 ci:
 	signoff run signoff/boiro_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_tile_function
@@ -428,8 +429,13 @@ ci:
 	signoff run signoff/boiro_tile.toml --early build/boiro_tile/placed.def -j $(SIGNOFF_JOBS) --out build/signoff/ci_tile_early
 	$(MAKE) --no-print-directory abstract-tile synth-cgra
 	signoff run signoff/boiro_cgra.toml --early build/boiro_cgra/synth/boiro_cgra.v -D tile_views=build/boiro_tile -j $(SIGNOFF_JOBS) --out build/signoff/ci_cgra_early
+	$(MAKE) --no-print-directory cosim-tile
+	$(MAKE) --no-print-directory cosim-tile-cases
+	$(MAKE) --no-print-directory power-breakdown-case
 
 # own checks of the sign-off
 -include $(ROOT)/tools/own_checks.mk
 include $(ROOT)/tests/rules.mk
+include $(ROOT)/tests/cosim.mk
+include $(ROOT)/tests/power.mk
 include $(ROOT)/flow/spares.mk
