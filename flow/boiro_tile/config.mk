@@ -19,8 +19,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 export NUM_CORES = 4
 export OR_SEED   = 1
 
-# floorplan
+# floorplan: the outline is held at 218 rows, and the starting utilization
+# must stay within a point of the target
 export TILE_UTILIZATION = 0.58
+export TILE_CORE_ROWS   = 218
 export TILE_CORE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL  = $(TILE_FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(TILE_FLOW_DIR)/post_floorplan.tcl
@@ -50,7 +52,7 @@ export SPARES_TCL    = $(SHARED_SCRIPTS)/spares.tcl
 export SPARE_ISLANDS = grid 4 4
 export SPARE_VT      = L
 export TILE_SWITCH_CELLS   = u_switch.*
-export TILE_DELAY_CELLS    = u_delay_line_*
+export TILE_DELAY_CELLS    = u_delay_line_* u_delay_pointer.*
 export TILE_PE_CELLS       = u_pe_0.* u_pe_1.*
 
 # repair

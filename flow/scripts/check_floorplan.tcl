@@ -42,6 +42,9 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 verdict [expr {[$die dx] == [$die dy]}] [format "square die %.3f x %.3f um" [microns [$die dx]] [microns [$die dy]]]
 verdict [expr {[$core dx] == [$core dy]}] [format "square core %.3f x %.3f um" [microns [$core dx]] [microns [$core dy]]]
+set rows_target [config_value TILE_CORE_ROWS]
+set rows [llength [$block getRows]]
+verdict [expr {$rows == $rows_target}] "core held at $rows rows, target $rows_target"
 
 # utilization of the scan-inserted cells
 set cell_area 0.0
