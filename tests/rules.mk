@@ -6,7 +6,7 @@ OWN_CGRA_RUN ?= $(BUILD)/signoff/boiro_cgra_full
 .PHONY: own-checks scan-shift-tile scan-shift-cgra four-state flat-timing ir-maps ir-maps-case slvt own-netlists
 
 own-checks:
-	@status=0; for check in scan-shift-tile scan-shift-cgra four-state flat-timing ir-maps-case ir-maps slvt check-spares; do \
+	@status=0; for check in scan-shift-tile scan-shift-cgra four-state four-state-probe-case flat-timing ir-maps-case ir-maps slvt check-spares; do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAIL: $$check"; status=1; }; \
 	done; exit $$status
 
@@ -60,23 +60,54 @@ scan-shift-cgra: $(OWN_CELLS) own-netlists
 # from X through both resets
 FOUR_STATE_BUILD = $(OWN_BUILD)/four_state
 FOUR_STATE_RTL = $(TILE_RTL) $(filter-out $(TILE_RTL),$(CGRA_RTL))
-# An ECO may name a register that no output shows at the end of reset, one
-# define file a netlist, in FOUR_STATE_PROBE_RTL, _SYNTH and _LAST.
-FOUR_STATE_PROBE_RTL ?=
-FOUR_STATE_PROBE_SYNTH ?=
-FOUR_STATE_PROBE_LAST ?=
+# sequence_written shows at no output when reset ends, so every run also
+# watches it: the RTL's bit, and the register that holds it in each netlist
+FOUR_STATE_REGISTER = u_register_port.sequence_written
+FOUR_STATE_PROBES = $(FOUR_STATE_BUILD)/probes
+FOUR_STATE_PROBE_RTL ?= $(FOUR_STATE_PROBES)/rtl.sv
+FOUR_STATE_PROBE_SYNTH ?= $(FOUR_STATE_PROBES)/synth.sv
+FOUR_STATE_PROBE_LAST ?= $(FOUR_STATE_PROBES)/last.sv
 four_state = mkdir -p $(FOUR_STATE_BUILD)/$(1) && \
   for file in $(OWN_CELLS) $(2) $(3) $(ROOT)/tests/four_state_tb.sv; do echo $$file; done > $(FOUR_STATE_BUILD)/$(1)/files.f && \
   cd $(FOUR_STATE_BUILD)/$(1) && { $(call own_simulate,four_state_tb,files.f) > simulate.log 2>&1; \
     status=$$?; grep -E "^(FAIL|FOUR-STATE)" simulate.log | sed "s/^/$(1) /"; \
     grep -q "^FOUR-STATE PASS" simulate.log && [ $$status = 0 ] || { echo "FAIL: four-state $(1), see $(FOUR_STATE_BUILD)/$(1)/simulate.log"; exit 1; }; }
 
-four-state: $(OWN_CELLS) own-netlists
+.PHONY: four-state-probes four-state-probe-case
+four-state-probes: own-netlists
+	@mkdir -p $(FOUR_STATE_PROBES)
+	@for netlist in $(CGRA_NETLIST) $(OWN_CGRA_NETLIST); do \
+	  grep -qF '\$(FOUR_STATE_REGISTER)$$_DFF_P_ ' $$netlist \
+	    || { echo "FAIL: no register $(FOUR_STATE_REGISTER) in $$netlist"; exit 1; }; done
+	@echo '`define FOUR_STATE_PROBE dut.$(FOUR_STATE_REGISTER)' > $(FOUR_STATE_PROBES)/rtl.sv
+	@echo '`define FOUR_STATE_PROBE dut.\$(FOUR_STATE_REGISTER)$$_DFF_P_ .QN' > $(FOUR_STATE_PROBES)/synth.sv
+	@cp $(FOUR_STATE_PROBES)/synth.sv $(FOUR_STATE_PROBES)/last.sv
+
+four-state: $(OWN_CELLS) own-netlists four-state-probes
 	@status=0; \
 	( $(call four_state,rtl,$(FOUR_STATE_RTL),$(FOUR_STATE_PROBE_RTL)) ) || status=1; \
 	( $(call four_state,synth,$(TILE_NETLIST) $(CGRA_NETLIST),$(FOUR_STATE_PROBE_SYNTH)) ) || status=1; \
 	( $(call four_state,last,$(OWN_TILE_NETLIST) $(OWN_CGRA_NETLIST),$(FOUR_STATE_PROBE_LAST)) ) || status=1; \
 	exit $$status
+
+# The probe seen to fail: the RTL with the bit's reset taken out, so that it
+# stays unknown from power-up until the first write of SEQUENCE.
+PROBE_CASE_BUILD = $(FOUR_STATE_BUILD)/probe_case
+four-state-probe-case: four-state-probes $(OWN_CELLS)
+	@rm -rf $(PROBE_CASE_BUILD) && mkdir -p $(PROBE_CASE_BUILD)/rtl
+	@cp $(CGRA_RTL) $(PROBE_CASE_BUILD)/rtl/
+	@sed -i 's/sequence_written <= 1.b0;/sequence_written <= sequence_written;/' $(PROBE_CASE_BUILD)/rtl/cgra_register_port.sv
+	@! grep -q "sequence_written <= 1'b0;" $(PROBE_CASE_BUILD)/rtl/cgra_register_port.sv \
+	  && grep -q "sequence_written <= sequence_written;" $(PROBE_CASE_BUILD)/rtl/cgra_register_port.sv \
+	  || { echo "FAIL: four-state probe case, the reset term was not found in the RTL"; exit 1; }
+	@for file in $(OWN_CELLS) $(TILE_RTL) $(addprefix $(PROBE_CASE_BUILD)/rtl/,$(notdir $(filter-out $(TILE_RTL),$(CGRA_RTL)))) \
+	  $(FOUR_STATE_PROBE_RTL) $(ROOT)/tests/four_state_tb.sv; do \
+	  echo $$file; done > $(PROBE_CASE_BUILD)/files.f
+	@cd $(PROBE_CASE_BUILD) && { $(call own_simulate,four_state_tb,files.f) > simulate.log 2>&1; true; }
+	@grep -q "^FAIL: the probed register is unknown at clk edge E0 + 5" $(PROBE_CASE_BUILD)/simulate.log \
+	  && grep -q "^FOUR-STATE FAIL" $(PROBE_CASE_BUILD)/simulate.log \
+	  && echo "pass: four-state probe case, the bit without its reset fails at E0 + 5" \
+	  || { echo "FAIL: four-state probe case did not fail as expected, see $(PROBE_CASE_BUILD)/simulate.log"; exit 1; }
 
 # Flat timing across the hierarchy. A level that has its sign-off run's final
 # netlist and parasitics is timed with them; else its latest database is, with

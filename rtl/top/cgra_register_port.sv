@@ -184,10 +184,14 @@ module cgra_register_port
     end
   end
 
-  // set by a SEQUENCE write; the core reset clears it synchronously, because the
-  // spare flip-flop that holds it in the layout has no reset pin
+  // strobes wait for the first SEQUENCE write after a core reset
   always_ff @(posedge clk) begin
-    sequence_written <= ~core_reset & (sequence_written | sequence_load);
+    if (core_reset) begin
+      sequence_written <= 1'b0;
+    end
+    else begin
+      sequence_written <= sequence_written | sequence_load;
+    end
   end
 
   // register reads
