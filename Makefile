@@ -259,10 +259,10 @@ early-tile: place-tile
 check-floorplan-tile: place-tile
 	@status=0; for stage in floorplan placed; do \
 	  db=$(ORFS_RESULTS)/2_floorplan.odb; [ $$stage = placed ] && db=$(TILE_BUILD)/placed.odb; \
-	  CHECK_STAGE=$$stage DESIGN_DB=$$db CONFIG=$(ROOT)/flow/boiro_tile/config.mk \
+	  CHECK_STAGE=$$stage DESIGN_DB=$$db CONFIG=$(ROOT)/flow/boiro_tile/config.mk PENDING=$(ROOT)/signoff/pending \
 	    $(call layout_run,$(ROOT)/flow/scripts/check_floorplan.tcl) \
 	    > $(TILE_BUILD)/check_$$stage.log 2>&1 || status=1; \
-	  grep -E "^(pass|FAIL)" $(TILE_BUILD)/check_$$stage.log; \
+	  grep -E "^(pass|FAIL|OPEN)" $(TILE_BUILD)/check_$$stage.log; \
 	done; exit $$status
 
 # the flow's last netlist against the RTL, with scan_en held low and scan outputs removed

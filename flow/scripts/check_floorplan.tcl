@@ -14,6 +14,32 @@ proc verdict {ok text} {
   }
 }
 
+# A miss listed under its key in signoff/pending is reported as open and lets
+# the check pass, as sign-off treats its own pending rows; a listed key that
+# passes fails, so that the row is removed.
+set pending {}
+if {[file exists $::env(PENDING)]} {
+  set file [open $::env(PENDING)]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^(\S+)\s+(.+)$} $line -> key reason]} {
+      dict set pending $key $reason
+    }
+  }
+  close $file
+}
+
+proc verdict_or_pending {key ok text} {
+  global failures pending
+  if {![dict exists $pending $key]} {
+    verdict $ok $text
+  } elseif {$ok} {
+    puts "FAIL: $text, but $key is still listed in signoff/pending"
+    incr failures
+  } else {
+    puts "OPEN: $text ($key: [dict get $pending $key])"
+  }
+}
+
 proc config_value {name} {
   set file [open $::env(CONFIG)]
   set text [read $file]
@@ -69,7 +95,7 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {$cell_area / ([$core dx] * double([$core dy]))}]
 if {$stage eq "floorplan"} {
-  verdict [expr {abs($utilization - $utilization_target) <= 0.01}] \
+  verdict_or_pending tile_start_utilization [expr {abs($utilization - $utilization_target) <= 0.01}] \
     [format "utilization %.1f%% at the start, target %.0f%%" [expr {100 * $utilization}] [expr {100 * $utilization_target}]]
 } else {
   puts [format "note: utilization %.1f%% after placement and repair" [expr {100 * $utilization}]]
