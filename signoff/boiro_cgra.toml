@@ -82,3 +82,8 @@ reason = "while shifting, the reset synchronizers' flops take their data through
 # The spare cells' outputs are left open, so the structure check finds no
 # constant output on them and they need no [[allow]] entry, which would fail
 # as a name that matches no finding.
+
+# power recovery of release 1.4, from the 80.49 mW of release 1.3
+[[goal]]
+figure = "power_mw"
+max = 61.5

@@ -48,3 +48,8 @@ reason = "no context word has a field in bits 27 or 31 (interface document, sect
 # The spare cells' outputs are left open, so the structure check finds no
 # constant output on them and they need no [[allow]] entry, which would fail
 # as a name that matches no finding.
+
+# power recovery of release 1.4: a quarter off the 9.72 mW of release 1.3
+[[goal]]
+figure = "power_mw"
+max = 7.3
