@@ -71,14 +71,16 @@ ORFS_RESULTS = $(TILE_BUILD)/orfs/results/asap7/boiro_tile/base
 ORFS_LOGS = $(TILE_BUILD)/orfs/logs/asap7/boiro_tile/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/boiro_tile/config.mk WORK_HOME=$(TILE_BUILD)/orfs \
-  TILE_NETLIST=$(TILE_NETLIST) TILE_SDC=$(TILE_FLOW_SDC) \
+  TILE_NETLIST=$(TILE_NETLIST) TILE_SDC=$(TILE_FLOW_SDC) TILE_PIN_PLAN=$(TILE_PIN_PLAN) \
   TILE_CTS_SKEW_ARGS='$(call cts_skew_args,$(TILE_CTS_SKEW))' \
   DONT_USE_CELLS='$(LAYOUT_DONT_USE)' $(ORFS_TOOL_VARS)
 TILE_FLOW_FILES = $(ROOT)/flow/boiro_tile/config.mk $(ROOT)/tools/tools.mk
 FLOORPLAN_FILES = $(addprefix $(ROOT)/flow/boiro_tile/,floorplan.tcl post_floorplan.tcl pdn.tcl) \
   $(addprefix $(ROOT)/flow/scripts/,scan_cells.tcl scan_swap.tcl regions.tcl)
+# the released tile's pin order, which a new base keeps
+TILE_PIN_PLAN = $(ROOT)/handoff/boiro_tile.pins
 PLACE_FILES = $(addprefix $(ROOT)/flow/boiro_tile/,pins.tcl post_global_place_skip_io.tcl post_global_place.tcl) \
-  $(addprefix $(ROOT)/flow/scripts/,scan_stitch.tcl spares.tcl)
+  $(addprefix $(ROOT)/flow/scripts/,scan_stitch.tcl spares.tcl pin_plan.tcl) $(TILE_PIN_PLAN)
 
 $(TILE_FLOW_SDC): $(TILE_SDC_FILES)
 	mkdir -p $(dir $@)

@@ -41,29 +41,8 @@ set middle [expr {([lindex $rights 1] + [lindex $lefts 2]) / 2.0 / $dbu}]
 set_io_pin_constraint -pin_names clk -region top:[format %.3f-%.3f [expr {$middle - 2}] [expr {$middle + 2}]]
 
 # A new base keeps the pin order of the released top, so that the chip's
-# routing to it stands. Each pin of the plan is placed where that top had it.
+# routing to it stands.
 if {[info exists ::env(CGRA_PIN_PLAN)] && $::env(CGRA_PIN_PLAN) ne ""} {
-  set die [$block getDieArea]
-  set west [expr {double([$die xMin]) / $dbu}]
-  set east [expr {double([$die xMax]) / $dbu}]
-  set south [expr {double([$die yMin]) / $dbu}]
-  set north [expr {double([$die yMax]) / $dbu}]
-  set plan [open $::env(CGRA_PIN_PLAN)]
-  set placed 0
-  foreach line [split [read $plan] "\n"] {
-    if {$line eq "" || [string match "#*" $line]} {
-      continue
-    }
-    lassign $line edge along layer pin
-    switch -- $edge {
-      north { set location [list $along [expr {$north - 0.042}]]; set size {0.024 0.084} }
-      south { set location [list $along [expr {$south + 0.042}]]; set size {0.024 0.084} }
-      east { set location [list [expr {$east - 0.042}] $along]; set size {0.084 0.024} }
-      west { set location [list [expr {$west + 0.042}] $along]; set size {0.084 0.024} }
-    }
-    place_pin -pin_name $pin -layer $layer -location $location -pin_size $size -force_to_die_boundary
-    incr placed
-  }
-  close $plan
-  utl::info FLW 976 "pins: $placed placed from [file tail $::env(CGRA_PIN_PLAN)]"
+  source [file join [file dirname [info script]] .. scripts pin_plan.tcl]
+  place_pin_plan $::env(CGRA_PIN_PLAN)
 }

@@ -47,7 +47,7 @@ CGRA_FLOW_FILES = $(ROOT)/flow/boiro_cgra/config.mk $(ROOT)/tools/tools.mk
 CGRA_FLOORPLAN_FILES = $(addprefix $(ROOT)/flow/boiro_cgra/,plan.tcl floorplan.tcl post_floorplan.tcl tiles.tcl guides.tcl \
   pdn.tcl bumps.tcl) $(addprefix $(ROOT)/flow/scripts/,scan_cells.tcl scan_swap.tcl)
 CGRA_PLACE_FILES = $(addprefix $(ROOT)/flow/boiro_cgra/,pins.tcl scan_stitch.tcl post_global_place.tcl) \
-  $(addprefix $(ROOT)/flow/scripts/,scan_stitch.tcl spares.tcl) $(CGRA_PIN_PLAN)
+  $(addprefix $(ROOT)/flow/scripts/,scan_stitch.tcl spares.tcl pin_plan.tcl) $(CGRA_PIN_PLAN)
 CGRA_CTS_FILES = $(addprefix $(ROOT)/flow/boiro_cgra/,pre_cts.tcl post_cts.tcl) $(ROOT)/flow/scripts/spares.tcl
 
 .PHONY: synth-cgra floorplan-cgra place-cgra cts-cgra route-cgra final-cgra power-sources-cgra ir-cgra ir-tile clean-cgra

@@ -32,6 +32,7 @@ export MAX_ROUTING_LAYER  = M5
 export IO_PLACER_H        = M4
 export IO_PLACER_V        = M5
 export PRE_IO_PLACEMENT_TCL = $(TILE_FLOW_DIR)/pins.tcl
+export TILE_PIN_PLAN      ?=
 
 # scan
 export SCAN_CHAINS        = 4

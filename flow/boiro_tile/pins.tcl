@@ -16,3 +16,10 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 set_io_pin_constraint -pin_names [dict get $sides north] -region top:*
 set_io_pin_constraint -pin_names [dict get $sides east] -region right:*
 set_io_pin_constraint -pin_names [dict get $sides west] -region left:*
+
+# A new base keeps the pin order of the released tile, so that the top's
+# routing to its eight copies stands.
+if {[info exists ::env(TILE_PIN_PLAN)] && $::env(TILE_PIN_PLAN) ne ""} {
+  source [file join [file dirname [info script]] .. scripts pin_plan.tcl]
+  place_pin_plan $::env(TILE_PIN_PLAN)
+}
