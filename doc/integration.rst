@@ -309,12 +309,13 @@ same edge, a core reset clears them and a register-port reset leaves them.
 Strobes held after a core reset
 -------------------------------
 
-Release 1.3 changes one behaviour. After a core reset the sequencer ignores
-``phase_strobe`` until software writes ``SEQUENCE``: such a strobe is not counted, the
-step does not advance and no swap reaches the tiles, exactly as a strobe during the
-reset. Up to release 1.2 every step named shadow 0 after a reset, so a frame timer that
-already ran swapped shadow 0 into every tile on each strobe while software was still
-loading the shadows.
+After a core reset the sequencer ignores ``phase_strobe`` until software writes
+``SEQUENCE``: such a strobe is not counted, the step does not advance and no swap
+reaches the tiles, exactly as a strobe during the reset. This holds off a frame timer
+that already runs while software is still loading the shadows, since every step names
+shadow 0 after a reset. Release 1.3 added the hold to the routed 1.2 top in metal
+alone; from release 1.4 it is part of the RTL, with the same behaviour, and release
+1.2 and earlier take strobes from ``E0 + 5``.
 
 Software must therefore write ``SEQUENCE`` after every core reset, even to keep the
 value 0, before it relies on strobes. If the write is performed at edge ``W``, a strobe

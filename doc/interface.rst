@@ -217,8 +217,8 @@ a core reset.
      - ``last_step``
      - after this step the sequencer returns to step 0
 
-From release 1.3 a write to ``SEQUENCE``, of any value, also lets the sequencer take
-strobes after a core reset. Until the first such write, strobes are ignored and not
+A write to ``SEQUENCE``, of any value, also lets the sequencer take strobes after a
+core reset (release 1.3 on). Until the first such write, strobes are ignored and not
 counted (specification, section Phase sequencer), so software must write ``SEQUENCE``
 after every core reset, even to keep the value 0.
 
@@ -446,8 +446,8 @@ Collisions
    * - strobe during a core reset
      - ignored and not counted
    * - strobe at the first edge after the core reset (``E0 + 5``)
-     - taken up to release 1.2; ignored and not counted from release 1.3, because no
-       ``SEQUENCE`` write can be performed before ``E0 + 6``
+     - ignored and not counted, because no ``SEQUENCE`` write can be performed before
+       ``E0 + 6`` (release 1.2 and earlier took it)
    * - strobe after a core reset and before the first ``SEQUENCE`` write (release 1.3)
      - ignored and not counted: the step does not advance and no swap is sent
    * - first ``SEQUENCE`` write after a core reset, performed at ``W``, and a strobe

@@ -98,15 +98,30 @@ I, which serves when the two PEs compute independent real results.
 Delay lines
 ~~~~~~~~~~~
 
-Each PE operand output of the switch feeds a delay line of ``DELAY_DEPTH`` stages. The
-stages shift at every edge. The PE operand register loads the word selected by the
-delay ``d`` of the active context: for ``d = 0`` the switch's operand register itself,
-for ``d = k`` stage ``k``. A word that the switch loads at edge ``t`` therefore enters
-the PE operand register at edge ``t + 1 + d``. A delay above ``DELAY_DEPTH`` acts as
-``DELAY_DEPTH``.
+Each PE operand output of the switch feeds a delay line, which gives the PE operand
+register the word and valid bit that the switch's operand register held ``d`` cycles
+earlier, where ``d`` is the delay of the active context. For ``d = 0`` the line passes
+the switch's operand register straight through. A word that the switch loads at edge
+``t`` therefore enters the PE operand register at edge ``t + 1 + d``. A delay above
+``DELAY_DEPTH`` acts as ``DELAY_DEPTH``.
 
 A swap changes ``d`` for the next load and moves no word. When ``d`` grows, the words
 between the two taps are loaded again. When it shrinks, they are skipped.
+
+A line holds ``DELAY_DEPTH`` data entries of one word, used as a circular buffer, so
+that a word is written once and read once. A write pointer, shared by the four lines,
+advances at every edge. At each edge a line writes the switch's operand word into the
+entry at the write pointer if its valid bit is 1, and only that entry's clock gate
+opens. The valid bits are a one-bit chain of ``DELAY_DEPTH`` stages, clocked at every
+edge, because a valid bit kept with its word would read as valid again one pass of the
+write pointer later. The output word comes from the entry at the line's read pointer,
+a register loaded at every edge from the write pointer and the delay that governs the
+next cycle. The configuration store provides that delay (the active context register's
+next value), so a swap moves the tap on the same edge as it loads the active context.
+
+While a line's output valid bit is low, its word is not defined: it can be any word
+that the line held before. The PE loads no operand while either valid bit is low
+(section Processing element), so the undefined word never reaches a register or a port.
 
 ``DELAY_DEPTH`` is a parameter of ``boiro_tile`` with its default set in the RTL, since
 a hardened block is instantiated without overrides. Its value is chosen in section
@@ -383,8 +398,8 @@ equals ``last_step`` and otherwise counts up, modulo 8, so a step beyond a newly
 ``last_step`` runs on to 7 first. A strobe whose step names shadow 3 is counted and
 advances the step, and the tiles ignore its swap.
 
-From release 1.3 the sequencer takes strobes only once ``SEQUENCE`` has been written
-since the last core reset. A core reset clears an internal bit, ``sequence_written``,
+The sequencer takes strobes only once ``SEQUENCE`` has been written since the last core
+reset. A core reset clears an internal bit, ``sequence_written``,
 at every edge at which the core is in reset, and a register write to ``SEQUENCE`` sets
 it at the edge that performs the write (``W``). Nothing else changes it, so a
 register-port reset alone leaves it as it is, and no register shows it. The strobe
@@ -520,9 +535,8 @@ normally from ``E0 + 5``.
    * - sample on ``in_valid``
      - accepted; a sample sampled at ``E0 + 4`` is dropped
    * - ``phase_strobe``
-     - counted as a strobe, up to release 1.2; one at ``E0 + 4`` is ignored. From
-       release 1.3 strobes are ignored until ``SEQUENCE`` is written (section Phase
-       sequencer), and a write is performed at ``E0 + 6`` at the earliest, so the first
+     - ignored, as every strobe is until ``SEQUENCE`` is written (section Phase
+       sequencer); a write is performed at ``E0 + 6`` at the earliest, so the first
        strobe is taken at ``E0 + 7`` at the earliest
    * - register access
      - starts, if its synchronized request is high
@@ -533,7 +547,7 @@ for at least two ``clk`` edges.
 While the core is in reset, ingress samples are dropped and not counted as accepted,
 egress valids are low, strobes are ignored and the register port starts no access.
 A core reset clears the contexts, the PEs, the links, ``LANE_CONTROL``, ``SEQUENCE``,
-``STATUS``, from release 1.1 ``LANE_STATUS`` and from release 1.3 ``sequence_written``,
+``STATUS``, ``LANE_STATUS`` and ``sequence_written``,
 and stops any access in progress.
 No ``LANE_STATUS`` bit is set at an edge at which the core is in reset. No edge in
 reset performs an access, the first one included: an access due at the first edge at
@@ -768,11 +782,11 @@ gates, tie cells and tie nets are ``dont_touch``. The flip-flops are not, becaus
 tree builder stops on a ``dont_touch`` sink. Every spare cell is held in place from the
 clock tree on, because the timing repair after the tree moves cells far.
 
-Release 1.3 uses six spares of the top (section RTL freeze). The flip-flop that holds
-``sequence_written`` keeps its place in its scan chain, with ``SI``, ``SE`` and ``CLK``
-as they were, so the chains keep their lengths and inversions, and in function mode its
-``D`` takes the bit's next state. Its ``QN`` drives the chain's next element as before
-and now also the new gates. The spare maps name the used spares with their nets. The
+A metal-only change uses a spare flip-flop in its place in its scan chain, with ``SI``,
+``SE`` and ``CLK`` as they were, so the chains keep their lengths and inversions, and in
+function mode its ``D`` takes the new bit's next state. Its ``QN`` drives the chain's
+next element as before and also the new gates. Release 1.3 made its change so, with six
+spares of the top. The spare maps name the used spares with their nets. The
 distance rule below binds on a base layout. On a layout with used spares the check holds
 each used spare to the map's nets and reports, for each kind, the largest distance to a
 free spare of that kind.
@@ -855,11 +869,19 @@ nearest 24,000 placed instances per tile. The first synthesis gave these counts.
      - 3,114
      - 12,731
 
-Every depth stays far below the planned 24,000, so ``DELAY_DEPTH`` is 12. The plan
+Every depth stays far below the planned 24,000, so ``DELAY_DEPTH`` is 12. The counts
+are those of the shift-register delay lines of releases 1.0 to 1.3. The plan
 had assumed about 4,400 flip-flops and 19,600 logic cells in a tile. The counts above
 correct it: a placed tile holds about 12,700 instances, and the array about 111,000
 before clock trees and repair. The tile's side follows from its own cell area: 61.02 um
 at 58% utilization of the scan-inserted cells, against the 75 to 90 um first quoted.
+
+From release 1.4 the outline is held at that size, 218 rows of 0.27 um in a 58.86 um
+core, because both levels' outlines are locked. The circular delay lines synthesize
+to 10,200 cells and 3,138 registers, and their scan-inserted cell area of 1,971.9 um2
+starts the core at 56.9%, below the floorplan check's band of 57% to 59% around the
+58% target. The miss is listed as open, since growing cells to fill the band would add
+logic that serves no function.
 
 RTL freeze
 ----------
@@ -881,3 +903,15 @@ after tape-out would be. The RTL, model and testbench changes stand as patches i
 ``eco/strobe_hold/``, which the build applies to a copy. In the RTL the bit is a
 flip-flop without reset that is cleared while the core reset is asserted, because the
 spare ``SDFHx1`` that holds it in the layout has no reset pin.
+
+Release 1.4 is a new base with three changes in ``rtl/``. The strobe hold joins the
+RTL, model and testbench as the 1.3 patches gave it, with ``sequence_written`` now
+written with the usual synchronous reset and the same behaviour. The delay lines
+become circular buffers (section Delay lines), because sign-off's power report of the
+released tile put 4.24 of its 9.72 mW in the four delay lines: each was a 12-stage
+shift register, so every valid word was written into all 12 stages, and 1,536
+flip-flops and 48 gated clock trees switched on nearly every cycle of the peak window.
+The configuration store gains the next-delay output that the read pointers load from.
+The egress gives each ``out_valid`` port a register of its own, with an equal copy for
+``LANE_STATUS``, because in release 1.2 the register port's load on the port register
+had added up to 133 ps to the port's clock-to-output. Nothing else in the RTL changes.
