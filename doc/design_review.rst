@@ -5,7 +5,8 @@ The plan's design review worked concrete cases through the plan against the
 requirements and reported the faults that they showed, as findings R1 to R7 and lesser
 findings. A second review of the plan added cases C1 to C3, and the review of the
 release 1.1 plan (the lane status ECO) findings E1 to E6, and the review of the plans
-for releases 1.2 and 1.3 (spare cells, metal-only ECO) findings S1 to S4. The table keeps each
+for releases 1.2 and 1.3 (spare cells, metal-only ECO) findings S1 to S4, and the review
+of the release 1.4 plan (power recovery) findings P1 to P7. The table keeps each
 finding, its severity, the fix or the reason for none, and the test or run that covers
 it. Bench runs are named by their plusargs, own checks by their make targets.
 
@@ -336,3 +337,79 @@ Release 1.3 covers S1, S3 and the ECO's part of S2.
      - ECO sign-off ``frozen`` (``base_layers``, layers V5 to V9, 0 changes) and
        ``goals`` (``nets_rerouted`` equal to the 12 changed nets); ``make
        own-checks-eco`` (flat timing)
+
+Release 1.4, power recovery
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A registered read pointer loaded from the active delay is one edge late at a
+       swap. With delay 2 active and shadow 1 at delay 5, the swap loads the active
+       register at edge ``s``, and the pointer loaded at ``s`` still sees 2, so the first
+       word of the new phase, which restarts the accumulator, comes from the wrong entry.
+     - serious
+     - The read pointer loads from the next active delay (the active context register's
+       next value), which ``tile_context`` provides as ``next_delay``.
+     - ``delays``; ``make cosim-tile`` (200,000 cycles, 76,377 swaps that change every
+       delay); ``make cosim-tile-cases`` (a pointer loaded from the old delay fails at
+       edge 58)
+   * - P2
+     - The floorplan sized the tile's core from its cell area, so 25 to 40 um2 of new
+       pointers would have grown it by a row or two and missed the top's locked
+       ``die_area_um2``.
+     - serious
+     - The tile holds its 218-row core and reports the starting utilization; one write
+       pointer serves the four lines and the valid bits stay a chain. The cell area
+       fell instead (1,971.9 um2 scan-inserted, 32.6 less), so the start is 56.9%, 0.1
+       point under the band, listed as open (``tile_start_utilization``); growing cells
+       to fill it would add logic that serves no function.
+     - ``make check-floorplan-tile`` (held 218 rows, utilization open); sign-off
+       ``goals`` (``die_area_um2``) at both levels
+   * - P3
+     - The locked bench has the twelve runs that sign-off allows, and an extra bench
+       does not count at a release, so a surviving mutant of the new pointers could not
+       be answered with a test.
+     - serious
+     - The runs are fixed; the co-simulation is an own check outside sign-off; the
+       mutant check ran on the locked bench alone before the change (commit cef685b)
+       and after it.
+     - sign-off ``mutants`` at the tile with no extra bench: 29 of 30 and 20 of 20
+       before, 29 of 30 and 20 of 20 after, the one survivor in ``tile_context``'s reset
+       value of a switch select both times
+   * - P4
+     - A valid bit written only with its word comes back valid one pass of the write
+       pointer later: at delay 3, word A written into entry 0 at cycle 0, no word at
+       cycle 12, and entry 0 read at cycle 15 shows A as valid.
+     - serious
+     - Only the data bits sit under the entry gates; the valid bits stay a one-bit chain
+       per line clocked at every edge.
+     - ``delays``, ``random``; ``make cosim-tile`` with random gaps in valid
+   * - P5
+     - An entry whose gated clock is held low keeps its master latch open, so every
+       toggle of the write bus still costs power in all 12 entries, about 0.35 mW a
+       tile.
+     - lesser
+     - The breakdown shows the write buses' buffers apart.
+     - ``make power-breakdown``, run record Power 1.4
+   * - P6
+     - With its own ``out_valid`` driver, ``LANE_STATUS`` must still take the
+       ``out_valid`` register's value, not the lane's load enable, which is one edge
+       early and fails the bench's ``LANE_STATUS`` checks.
+     - lesser
+     - The egress loads an equal copy of the ``out_valid`` register from the same lane
+       enable, and ``LANE_STATUS`` takes the copy.
+     - ``register_map``, ``egress_enable``
+   * - P7
+     - Cell area, cell counts and power move by more than the 2% that sign-off's record
+       allows.
+     - lesser
+     - The record is renewed at both levels with ``--record``.
+     - sign-off ``record`` at both levels in the release run
