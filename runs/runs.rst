@@ -291,3 +291,44 @@ before global routing. The record of each run gives its cause and what followed.
      - 0
      - tile 2,256.2; top 804.1 of own cells, 0 added by the ECO
      - :doc:`release-1.3`
+   * - 1.4 mutants on the locked bench alone, before the new delay lines (cef685b)
+     - ``boiro_tile``
+     - sign-off ``mutants`` only: 29 of 30 and 20 of 20 caught, one survivor in ``tile_context``
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`power-1.4`
+   * - 1.4 base, first tile build, pins moved by the pin placer
+     - ``boiro_tile``
+     - whole sign-off: 27 passed, record failed (figures moved), then PASS with ``--record``; 6.499 mW
+     - +26.5
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 2,206.7; start 56.9%
+     - :doc:`power-1.4`
+   * - 1.4 base, tile with the released pin order
+     - ``boiro_tile``
+     - whole sign-off PASS with ``--record``, 6.544 mW
+     - +17.8
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 2,240.9; start 56.9%
+     - :doc:`power-1.4`
+   * - 1.4 base, top on that tile
+     - ``boiro_cgra``
+     - whole sign-off PASS with ``--record``, 55.044 mW; own checks pass, utilization open
+     - +145.6
+     - 0
+     - +17.8
+     - 0
+     - 0
+     - 798.3 of own cells
+     - :doc:`power-1.4`
+
