@@ -908,7 +908,9 @@ Release 1.4 is a new base with three changes in ``rtl/``. The strobe hold joins 
 RTL, model and testbench as the 1.3 patches gave it, with ``sequence_written`` now
 written with the usual synchronous reset and the same behaviour. The delay lines
 become circular buffers (section Delay lines), because sign-off's power report of the
-released tile put 4.24 of its 9.72 mW in the four delay lines: each was a 12-stage
+released tile put 4.24 of its 9.72 mW in the flip-flops, clock buffers, clock gates
+and logic of the four delay lines (4.34 with the hold and repair buffers that feed
+them; run record Power 1.4): each was a 12-stage
 shift register, so every valid word was written into all 12 stages, and 1,536
 flip-flops and 48 gated clock trees switched on nearly every cycle of the peak window.
 The configuration store gains the next-delay output that the read pointers load from.

@@ -331,4 +331,23 @@ before global routing. The record of each run gives its cause and what followed.
      - 0
      - 798.3 of own cells
      - :doc:`power-1.4`
-
+   * - release 1.4, ``make signoff`` and ``--release`` from a clean clone of 55ea2bb
+     - both
+     - whole sign-off of the tile and the top, own checks with the co-simulation, release sign-off, hand-off and its reading, PASS; start utilization open
+     - tile +17.8, top +145.6
+     - 0
+     - tile +7.7, top +17.8
+     - 0
+     - 0
+     - tile 2,240.9; top 798.3 of own cells
+     - :doc:`release-1.4`
+   * - release 1.2 layouts rebuilt from d27e472 for the comparison of release 1.4
+     - both
+     - both levels to GDS, sign-off ``parasitics``, ``slack`` and ``clocks``, flat timing; figures of release 1.2 again
+     - tile +24.6, top +148.4
+     - 0
+     - tile +8.9, top +16.6
+     - 0
+     - 0
+     -
+     - :doc:`release-1.4`
