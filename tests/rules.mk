@@ -190,3 +190,22 @@ ir-maps-case:
 # SLVT share of each level's own instances
 slvt: own-netlists
 	@python3 $(ROOT)/flow/scripts/count_slvt.py --limit 28 boiro_tile=$(OWN_TILE_NETLIST) boiro_cgra=$(OWN_CGRA_NETLIST)
+
+# one path of the flat timing session, read after make flat-timing:
+#   make flat-path FLAT_MODE=func FLAT_CORNER=SS FLAT_THROUGH='u_tile_r0_c0/*_out_* u_tile_r1_c0/south_in_*'
+#   make flat-path FLAT_MODE=shift FLAT_TO=rp_ack
+FLAT_MODE ?= func
+FLAT_CORNER ?= SS
+FLAT_DELAY ?= max
+.PHONY: flat-path
+flat-path:
+	@test -f $(FLAT_BUILD)/cgra_$(FLAT_CORNER).spef || { echo "FAIL: no flat timing files in $(FLAT_BUILD), run make flat-timing"; exit 1; }
+	@libs='$(FLAT_SS_LIBS)'; [ $(FLAT_CORNER) = FF ] && libs='$(FLAT_FF_LIBS)'; \
+	MODE=$(FLAT_MODE) CORNER=$(FLAT_CORNER) LIBS="$$libs" SDC='$(FLAT_SDC)' DELAY=$(FLAT_DELAY) \
+	  THROUGH='$(FLAT_THROUGH)' TO='$(FLAT_TO)' \
+	  TILE_NETLIST=$(FLAT_BUILD)/tile.v TOP_NETLIST=$(FLAT_BUILD)/cgra.v \
+	  TILE_SPEF=$(FLAT_BUILD)/tile_$(FLAT_CORNER).spef TOP_SPEF=$(FLAT_BUILD)/cgra_$(FLAT_CORNER).spef \
+	  REPORT=$(FLAT_BUILD)/path.rpt \
+	  $(call layout_run,$(ROOT)/flow/scripts/flat_path.tcl) > $(FLAT_BUILD)/path.log 2>&1 || \
+	  { tail -5 $(FLAT_BUILD)/path.log; echo "FAIL: flat-path, see $(FLAT_BUILD)/path.log"; exit 1; }; \
+	grep -vE "^(Warning|$$)" $(FLAT_BUILD)/path.rpt
