@@ -212,22 +212,24 @@ A. The tile's clock tree now reaches the switch's link output registers later th
 
 B. The worst hop moved from ``u_tile_r1_c0`` into ``u_tile_r1_c1/west_in`` (+332.3 ps in
    1.2, +365.7 ps in 1.4) to ``u_tile_r0_c0`` into ``u_tile_r1_c0/south_in`` (+372.7 ps in
-   1.2, +286.9 ps in 1.4). A path report of one bit of that hop at SS in both builds
-   (``report_checks -through`` the source tile's outputs and the destination's
-   ``south_in`` pins, in a session loaded as flat timing loads it) gives its parts:
-   the launch clock at the source register 32.8 ps later (283.8 to 316.6 ps, cause A);
-   the top's part from the tile's output pin to the next tile's input pin 27.5 ps
-   longer (225.3 to 252.8 ps), with six buffers and gates of the top's repair in place
-   of five; a hold buffer of 34.2 ps that the destination tile's flow put ahead of its
-   input buffer on that bit (``hold2617``), where 1.2 had none; and the capture clock
-   26.2 ps later (245.4 to 271.6 ps), which gives part of it back. The bit's slack fell
-   from +373.1 to +287.3 ps. The hop keeps 180 ps more than the 107 ps margin in its
-   budget; at FF the same hop loses 14.7 ps.
+   1.2, +286.9 ps in 1.4). ``make flat-path FLAT_THROUGH='u_tile_r0_c0/*_out_*
+   u_tile_r1_c0/south_in_*'`` on the flat timing files of both builds reports that hop's
+   worst path at SS, and its parts add up to the loss of 85.8 ps: the launch clock at the
+   source register 32.8 ps later (283.7 to 316.5 ps, cause A); the source tile's own part
+   unchanged (91.7 and 91.9 ps); the top's part from the tile's output buffer to the last
+   top cell 31.8 ps longer (225.0 to 256.8 ps), with six buffers and gates of the top's
+   repair in place of five (two ``max_length`` buffers where 1.2 had one
+   ``rebuffer``); a hold buffer of 35.4 ps that the destination tile's flow put ahead of
+   its input buffer on that bit (``hold2617``), where 1.2 had none; 10.2 ps more in the
+   destination tile's input buffer and switch logic, whose input buffer now drives 9.0
+   fF against 5.3; and the capture clock 26.2 ps later (245.3 to 271.5 ps), which gives
+   part of it back. The hop keeps 180 ps more than the 107 ps margin in its budget; at
+   FF the worst hop loses 14.7 ps.
 
 C. ``rp_ack`` in mode ``shift`` at SS: the top's repair put a buffer (``rebuffer441``,
-   BUFx4f, 47.4 ps) between the ``rp_ack`` register and its three loads, where 1.2 drove
-   them directly; the port leaves 45.9 ps later at SS on the path report, with 4.8 ns
-   of slack left.
+   BUFx4f, 47.3 ps) between the ``rp_ack`` register and its three loads, where 1.2 drove
+   them directly; ``make flat-path FLAT_MODE=shift FLAT_TO=rp_ack`` shows the port
+   leaving 45.9 ps later at SS (251.7 to 297.6 ps), with 4.8 ns of slack left.
 
 D. ``scan_en`` hold at SS, mode ``scan``: the worst end moved from spare flop
    ``spare_7_dff_0``, whose path held a hold buffer of 30.2 ps in 1.2, to
