@@ -265,7 +265,9 @@ A trial of ``.ci/run`` on a clean clone of 55ea2bb, under ``env -i`` (so with ``
 unset) and beside this release run, ended with exit 0 after 990 s (16 min 30 s). In a
 clean clone there is no locked copy beside the project, so sign-off's ``lock`` check
 was not applicable there; every other group passed. An earlier trial of 276cbca, whose
-CI is the same, passed in 1,114 s beside the stopped release run.
+CI is the same, passed in 1,114 s beside the stopped release run, and one of cbf504b,
+which adds only documents and ``make flat-path`` to 55ea2bb, in 1,101 s alone on the
+machine.
 
 Rebuild of release 1.2
 ----------------------
