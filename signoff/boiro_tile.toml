@@ -53,3 +53,9 @@ reason = "no context word has a field in bits 27 or 31 (interface document, sect
 [[goal]]
 figure = "power_mw"
 max = 7.3
+
+# area recovery of release 1.5: the outline sized from the cell area at 58%
+# again, 216 rows and a die of 60.48 um square (3,657.8 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 3658

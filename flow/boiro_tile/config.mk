@@ -19,10 +19,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 export NUM_CORES = 4
 export OR_SEED   = 1
 
-# floorplan: the outline is held at 218 rows, and the starting utilization
-# must stay within a point of the target
+# floorplan: the core is sized from the scan-inserted cell area at this
+# utilization, in whole rows
 export TILE_UTILIZATION = 0.58
-export TILE_CORE_ROWS   = 218
 export TILE_CORE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL  = $(TILE_FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(TILE_FLOW_DIR)/post_floorplan.tcl

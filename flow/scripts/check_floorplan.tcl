@@ -68,9 +68,6 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 verdict [expr {[$die dx] == [$die dy]}] [format "square die %.3f x %.3f um" [microns [$die dx]] [microns [$die dy]]]
 verdict [expr {[$core dx] == [$core dy]}] [format "square core %.3f x %.3f um" [microns [$core dx]] [microns [$core dy]]]
-set rows_target [config_value TILE_CORE_ROWS]
-set rows [llength [$block getRows]]
-verdict [expr {$rows == $rows_target}] "core held at $rows rows, target $rows_target"
 
 # utilization of the scan-inserted cells
 set cell_area 0.0
@@ -95,6 +92,14 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {$cell_area / ([$core dx] * double([$core dy]))}]
 if {$stage eq "floorplan"} {
+  # the core is the fewest whole rows whose square holds the scan-inserted
+  # cells at or under the target
+  set rows [llength [$block getRows]]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set rows_target [expr {int(ceil(sqrt($cell_area / $utilization_target) / $row_height))}]
+  verdict [expr {$rows == $rows_target && [$core dy] == $rows * $row_height}] \
+    [format "core of %d rows (%.3f um), sized from %.1f um2 of cells at %.0f%%: %d rows" $rows [microns [$core dy]] \
+      [expr {$cell_area / ($dbu * $dbu)}] [expr {100 * $utilization_target}] $rows_target]
   verdict_or_pending tile_start_utilization [expr {abs($utilization - $utilization_target) <= 0.01}] \
     [format "utilization %.1f%% at the start, target %.0f%%" [expr {100 * $utilization}] [expr {100 * $utilization_target}]]
 } else {
