@@ -31,6 +31,7 @@ def main():
         along = x if edge in ("north", "south") else y
         edges[edge].append((along, match.group(1), LAYER.search(body).group(1)))
     print(f"# pin order of {level}, written by flow/scripts/pin_order.py from the final DEF")
+    print(f"# die {(x1 - x0) / units:.3f} x {(y1 - y0) / units:.3f} um")
     print("# edge, position along it in um (west to east, south to north), layer, pin")
     for edge, pins in edges.items():
         for along, name, layer in sorted(pins):
