@@ -87,3 +87,9 @@ reason = "while shifting, the reset synchronizers' flops take their data through
 [[goal]]
 figure = "power_mw"
 max = 61.5
+
+# area recovery of release 1.5: the top's outline follows the 60.48 um tile,
+# 295.65 x 149.58 um after snapping (44,223.3 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 44224
