@@ -195,6 +195,20 @@ timing-tile:
 cts-timing-tile:
 	@$(call report_timing,$(TILE_BUILD)/cts.odb,cts_timing,CLOCK_TREE_BUILT=1)
 
+# clock arrival at SS: mean, spread and the link output registers against the
+# mean, on the tree before routing and on the routed tile
+.PHONY: clock-tile
+clock-tile:
+	@mkdir -p $(TILE_BUILD)/reports
+	@for stage in cts final; do \
+	  db=$(TILE_BUILD)/cts.odb; spef=; \
+	  [ $$stage = final ] && db=$(TILE_BUILD)/final/6_final.odb && spef=$(TILE_BUILD)/final/6_final.spef; \
+	  DESIGN_DB=$$db SPEF=$$spef SDC=$(TILE_FLOW_SDC) LIBS='$(strip $(SYNTH_LIBS))' \
+	    REPORT=$(TILE_BUILD)/reports/$${stage}_clock.rpt \
+	    $(call layout_script,$(ROOT)/flow/scripts/link_clock.tcl,$(TILE_BUILD)/reports/$${stage}_clock.log) || exit 1; \
+	  echo "$$stage:"; cat $(TILE_BUILD)/reports/$${stage}_clock.rpt; \
+	done
+
 route-timing-tile:
 	@$(call report_timing,$(TILE_BUILD)/final/6_final.odb,route_timing,CLOCK_TREE_BUILT=1 SPEF=$(TILE_BUILD)/final/6_final.spef)
 
