@@ -214,3 +214,12 @@ clock-cgra:
 	  REPORT=$(CGRA_BUILD)/reports/$(CGRA_STAGE)_clock.rpt \
 	  $(call layout_script,$(ROOT)/flow/boiro_cgra/clock_report.tcl,$(CGRA_BUILD)/reports/$(CGRA_STAGE)_clock.log) && \
 	  grep -E "^(latency|skew)" $(CGRA_BUILD)/reports/$(CGRA_STAGE)_clock.rpt
+
+# utilization of the top's own cells in its strips and channels
+CGRA_REGIONS_STAGE ?= final
+.PHONY: top-regions
+top-regions:
+	@mkdir -p $(CGRA_BUILD)/reports
+	@DESIGN_DB=$(CGRA_BUILD)/$(CGRA_REGIONS_STAGE).odb \
+	  $(call layout_script,$(ROOT)/flow/scripts/top_regions.tcl,$(CGRA_BUILD)/reports/$(CGRA_REGIONS_STAGE)_regions.log) && \
+	  grep -E "um2|FAIL" $(CGRA_BUILD)/reports/$(CGRA_REGIONS_STAGE)_regions.log
