@@ -7,19 +7,19 @@ boiro_cgra,bench_peak_end_ns,3613.73
 boiro_cgra,bench_peak_start_ns,1752.1
 boiro_cgra,bench_samples_in_per_cycle,4
 boiro_cgra,bench_samples_out_per_cycle,4
-boiro_cgra,cell_area_um2,798.284
-boiro_cgra,core_area_um2,43521
-boiro_cgra,die_area_um2,44481.8
+boiro_cgra,cell_area_um2,782.523
+boiro_cgra,core_area_um2,43266.3
+boiro_cgra,die_area_um2,44223.3
 boiro_cgra,excepted_endpoints,296
 boiro_cgra,exceptions,14
-boiro_cgra,hold_slack_ns,0.017804
+boiro_cgra,hold_slack_ns,0.015982
 boiro_cgra,max_delays_ns,0.909
 boiro_cgra,period_ns,0.909
-boiro_cgra,power_mw,55.0444
-boiro_cgra,setup_slack_ns,0.145606
+boiro_cgra,power_mw,55.8337
+boiro_cgra,setup_slack_ns,0.188999
 boiro_cgra,synth_cells,2146
 boiro_cgra,timed_endpoints,6586
-boiro_cgra,wire_length_um,111925
+boiro_cgra,wire_length_um,111168
 boiro_cgra_lane_status,bench_cycles,3999
 boiro_cgra_lane_status,bench_lost_samples,0
 boiro_cgra_lane_status,bench_macs_per_cycle,32
@@ -70,15 +70,15 @@ boiro_tile,bench_peak_end_ns,3613.73
 boiro_tile,bench_peak_start_ns,1752.1
 boiro_tile,bench_samples_in_per_cycle,4
 boiro_tile,bench_samples_out_per_cycle,4
-boiro_tile,cell_area_um2,2240.93
-boiro_tile,core_area_um2,3464.5
-boiro_tile,die_area_um2,3723.44
+boiro_tile,cell_area_um2,2264.1
+boiro_tile,core_area_um2,3401.22
+boiro_tile,die_area_um2,3657.83
 boiro_tile,excepted_endpoints,0
 boiro_tile,exceptions,2
-boiro_tile,hold_slack_ns,0.007697
+boiro_tile,hold_slack_ns,0.00696
 boiro_tile,period_ns,0.909
-boiro_tile,power_mw,6.54363
-boiro_tile,setup_slack_ns,0.017798
+boiro_tile,power_mw,6.65134
+boiro_tile,setup_slack_ns,0.019107
 boiro_tile,synth_cells,10200
 boiro_tile,timed_endpoints,13060
-boiro_tile,wire_length_um,75286.7
+boiro_tile,wire_length_um,75499.9
