@@ -41,8 +41,11 @@ set dbu [[$db getTech] getDbUnitsPerMicron]
 set width [expr {[$master getWidth] / double($dbu)}]
 set height [expr {[$master getHeight] / double($dbu)}]
 verdict [expr {[$master getType] eq "BLOCK"}] "class [$master getType]"
-verdict [expr {abs($width - 297.378) < 0.001 && abs($height - 149.58) < 0.001}] \
-  [format "size %.3f x %.3f um (outline 297.378 x 149.58 um)" $width $height]
+# the outline that the integration notes give
+lassign $::env(OUTLINE) outline_width outline_height
+verdict [expr {[string is double -strict $outline_width] && [string is double -strict $outline_height] &&
+  abs($width - $outline_width) < 0.001 && abs($height - $outline_height) < 0.001}] \
+  [format "size %.3f x %.3f um (outline %s x %s um)" $width $height $outline_width $outline_height]
 
 # the RTL's ports, bit by bit, with their directions
 proc rtl_ports {file} {
