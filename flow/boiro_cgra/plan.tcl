@@ -6,12 +6,15 @@
 # For a square tile, die width - 2 * die height = west + east + channel
 # - 2 * (north + south), so the die is 2:1 for any tile size as long as
 # west + east = 2 * (north + south) - channel. The strips of config.mk keep
-# that (9 + 9 = 2 * (10 + 5) - 12). The routed tile is 61.02 um square, which
-# gives a die of 297.378 x 149.58 um (1.988:1). Snapping to the site grid and
-# the tracks never widens a channel. It can take up to 0.43 um off a column
-# channel and 1.89 um off the centre channel: with this tile the column
-# channels are 11.664, 11.88 and 11.664 um and the centre channel 10.8 um
-# (the floorplan's FLW-0935 to FLW-0937 lines).
+# that (9 + 9 = 2 * (10 + 5) - 12). Snapping to the site grid and the tracks
+# (steps of 0.432 um across and 2.16 um up) never widens a channel: it can
+# take up to 0.43 um off a column channel and up to 2.16 um off the centre
+# channel, where the mirrored north row's pins meet the tracks half a step
+# from the south row's. The 60.48 um tile of release 1.5 gives a die of
+# 295.65 x 149.58 um with every channel 11.88 um; the 61.02 um tile of
+# releases 1.0 to 1.4 gave 297.378 x 149.58 um with column channels of 11.664,
+# 11.88 and 11.664 um and a centre channel of 10.8 um (the floorplan's
+# FLW-0935 to FLW-0937 lines).
 
 proc um_to_dbu {value dbu} {
   return [expr {int(round($value * $dbu))}]
