@@ -6,7 +6,8 @@ requirements and reported the faults that they showed, as findings R1 to R7 and 
 findings. A second review of the plan added cases C1 to C3, and the review of the
 release 1.1 plan (the lane status ECO) findings E1 to E6, and the review of the plans
 for releases 1.2 and 1.3 (spare cells, metal-only ECO) findings S1 to S4, and the review
-of the release 1.4 plan (power recovery) findings P1 to P7. The table keeps each
+of the release 1.4 plan (power recovery) findings P1 to P7, and the review of the
+release 1.5 plan (area recovery) findings O1 to O4. The table keeps each
 finding, its severity, the fix or the reason for none, and the test or run that covers
 it. Bench runs are named by their plusargs, own checks by their make targets.
 
@@ -413,3 +414,48 @@ Release 1.4, power recovery
      - lesser
      - The record is renewed at both levels with ``--record``.
      - sign-off ``record`` at both levels in the release run
+
+Release 1.5, area recovery
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - The new outlines would fail the locked limits.
+     - checked, not a fault
+     - The locked ``die_area_um2`` goals are ceilings (3,724 and 44,482 um2), which a
+       60.48 um tile and a smaller top meet and a tile grown past the frozen outline
+       fails. The 1.5 outlines are goals of the project's own configurations: tile at
+       most 3,658 um2, top at most 44,224 um2.
+     - sign-off ``goals`` and ``lock`` at both levels in the release run
+   * - O2
+     - Snapping each tile to the nearest step could put a column channel at 12.096 um,
+       over the 12 um limit.
+     - lesser
+     - The plan script snaps so as never to widen a channel: the first column and the
+       south row go up from their strips, each next one down from a full channel. Every
+       channel of release 1.5 is 11.88 um. The plan expected a centre channel of 10.80
+       um, but the mirrored north row's pins meet the M4 tracks only at 9.72 or 11.88
+       um, so the rule gives 11.88 um and the top's height stays 149.58 um.
+     - the channel widths in the floorplan log (``FLW-0937``) and the run record Area
+       1.5; flat hold on the shortest hop in the centre channel; ``make top-regions``
+   * - O3
+     - The top's saving and the strips' lengths were miscounted (786 um2 for about 640
+       um2 by the same formula).
+     - lesser
+     - The run record takes the saving from the snapped outlines: 44,481.8 to 44,223.3
+       um2, 258.5 um2 (0.58%), since the height did not shrink (O2).
+     - top sign-off ``goals`` (``die_area_um2``); run record Area 1.5
+   * - O4
+     - Flat timing "in three modes" where sign-off has two.
+     - checked, not a fault
+     - The plan names sign-off's ``func`` and ``shift`` and the project's own ``scan``,
+       which times the changes of ``scan_en`` at the test period.
+     - ``make flat-timing``, in the run record Area 1.5

@@ -2,24 +2,27 @@ Boiro-CGRA integration notes
 ============================
 
 ``boiro_cgra`` is one hardened array: a top level with eight hardened ``boiro_tile``
-instances, delivered as a single block of 297.378 x 149.58 um for a chip that carries
+instances, delivered as a single block of 295.65 x 149.58 um for a chip that carries
 four of them. The chip team places it as a macro, feeds its supplies from the bumps
 directly above it, drives its two clocks and two resets, and times its ports against the
-budgets below. These notes are for release 1.4, a new base of both levels whose tile
-delay lines are circular buffers (section Power and IR drop) and whose RTL carries the
-strobe hold of release 1.3 (section Strobes held after a core reset). Every figure here
-comes from the sign-off runs of the working build at commit b72c181, which the release
-run rebuilds from a clean clone (run record Release 1.4), unless the text names another
-run.
+budgets below. These notes are for release 1.5, which has the RTL of release 1.4 and
+sizes the tile at 58% utilization again: the tile is 60.48 um square and the top 295.65 x
+149.58 um, and the pins of both levels moved along their edges, in the same order
+(section What moved in release 1.5). Release 1.4 made the tile's delay lines circular
+buffers (section Power and IR drop) and carries the strobe hold of release 1.3 (section
+Strobes held after a core reset). Every figure here comes from the sign-off runs of the
+working build at commit a633275, which the release run rebuilds from a clean clone (run
+record Release 1.5), unless the text names another run.
 
 Hand-off set
 ------------
 
-``make handoff`` builds the set of release 1.4 into ``build/handoff/`` from the
+``make handoff`` builds the set of release 1.5 into ``build/handoff/`` from the
 signed-off layouts of both levels and from sign-off's extraction. It
 refuses to run unless both whole sign-off runs passed. ``boiro_cgra/RELEASE`` names the
 release and the sign-off run of the top, and ``MANIFEST.sha256`` lists every file with
-its checksum. The sets of releases 1.3, 1.2, 1.1 and 1.0.1 are built at their own commits.
+its checksum. The sets of releases 1.4, 1.3, 1.2, 1.1 and 1.0.1 are built at their own
+commits.
 
 .. list-table::
    :header-rows: 1
@@ -93,7 +96,7 @@ apply to the block's own netlist and SPEF, not to the chip.
 ``make handoff-read`` reads the top's views as the chip team does: the abstract in a
 scratch session of the placer and the timing models in one of the timer, with four
 arrays in a scratch chip netlist (``tests/cases/soc_four_arrays.v``). What it read is in
-the run record Release 1.4.
+the run record Release 1.5.
 
 Outline, pins and layers
 ------------------------
@@ -106,18 +109,20 @@ Outline, pins and layers
      - area (um2)
      - goal in the limits (um2)
    * - ``boiro_tile``
-     - 61.02 x 61.02
-     - 3,723.4
-     - 3,724
+     - 60.48 x 60.48 (1.4: 61.02 x 61.02)
+     - 3,657.8 (1.4: 3,723.4)
+     - 3,724; the project's own goal 3,658
    * - ``boiro_cgra``
-     - 297.378 x 149.58
-     - 44,481.8
-     - 44,482
+     - 295.65 x 149.58 (1.4: 297.378 x 149.58)
+     - 44,223.3 (1.4: 44,481.8)
+     - 44,482; the project's own goal 44,224
 
 The abstract is of class BLOCK with its origin at the lower left corner. Signal pins
 stand on the edges as below. The pin order in ``boiro_cgra.pins`` gives the position of
-each along its edge, counted from the west or the south end. Every release
-keeps every pin of both levels where release 1.0 had it.
+each along its edge, counted from the west or the south end, and names the die that
+the positions belong to. Releases 1.0 to 1.4 kept every pin of both levels where
+release 1.0 had it. Release 1.5 keeps every pin's edge, layer and order and moves the
+positions with the outlines (section What moved in release 1.5).
 
 .. list-table::
    :header-rows: 1
@@ -137,7 +142,7 @@ keeps every pin of both levels where release 1.0 had it.
    * - north
      - M5
      - 88
-     - ``clk`` (x = 150.684 um), ``clk_rp`` (140.124), ``rst_n``, ``rst_rp_n``,
+     - ``clk`` (x = 149.964 um), ``clk_rp`` (139.404), ``rst_n``, ``rst_rp_n``,
        ``phase_strobe`` and the register port
    * - south
      - M5
@@ -159,7 +164,7 @@ Power and IR drop
 
 VDD and VSS bumps stand on a 50 um grid over the whole die, alternating in both
 directions, and are the block's only feed points. The grid is centred on the die, with
-VDD at the south-west corner: 6 columns at x = 23.689 + 50k um and 3 rows at y = 24.79,
+VDD at the south-west corner: 6 columns at x = 22.825 + 50k um and 3 rows at y = 24.79,
 74.79 and 124.79 um, 9 bumps of each rail. Each bump is modelled as the points of its
 own rail's M9 straps under a 16 um pad, 64 points for each rail. The chip's bump map must
 put the package's bumps on these positions, with these rails.
@@ -171,27 +176,30 @@ put the package's bumps on these positions, with these rails.
      - value
      - source
    * - peak run's power, SS, top with eight tiles
-     - 55.0 mW (each tile 6.54 mW; release 1.3: 80.5 and 9.72 mW)
+     - 55.8 mW (each tile 6.65 mW; release 1.4: 55.0 and 6.54 mW, release 1.3: 80.5
+       and 9.72 mW)
      - sign-off ``power``, window 1,752.1 to 3,613.7 ns of the bench's workload run
    * - drop from the bumps to the tiles' pins, peak run
-     - 0.91% (limit 1.8%)
+     - 0.90% (limit 1.8%)
      - top sign-off ``ir``
    * - drop from a tile's pins to its cells, peak run
      - 0.15% (limit 0.6%)
      - tile sign-off ``ir``
    * - both levels at 1.25 times the peak run, worst tile placement
-     - VDD 1.31%, VSS 1.23% (limit 3%)
+     - VDD 1.30%, VSS 1.21% (limit 3%)
      - ``make ir-maps``
 
 Release 1.4 cut the array's power by 31%: each tile's operand delay lines write a word
 once into a circular buffer instead of shifting it through 12 stages, which took the
 tile from 9.72 to 6.54 mW and the array from 80.5 to 55.0 mW in the same peak window
 (run record Power 1.4). The chip's supply and its budget for the four arrays can count
-on the lower figure; the grid, bumps and pins are as before.
+on the lower figure. Release 1.5 adds 0.8 mW to the array (0.11 mW a tile, in the
+tiles' clock buffers; run record Area 1.5). The grid keeps its layers, widths and
+pitches, with strap offsets that follow the new outlines.
 
 The requirement of 3% per rail at 1.25 times the peak run's power is counted from the
-bumps, which are taken as ideal sources. The block takes 1.31% of it on VDD and 1.23% on
-VSS, so 1.69% and 1.77% of the 3% are left. The drop in the package and the chip's
+bumps, which are taken as ideal sources. The block takes 1.30% of it on VDD and 1.21% on
+VSS, so 1.70% and 1.79% of the 3% are left. The drop in the package and the chip's
 supply ahead of the bumps is outside this budget and must be budgeted by the chip.
 
 Clocks
@@ -210,24 +218,26 @@ and the top's own registers there.
      - top's registers (ps)
      - skew across the array (ps)
    * - SS
-     - 290.5 to 324.5
-     - 293.5 to 325.1
-     - 34.5
+     - 301.8 to 351.1
+     - 301.2 to 339.0
+     - 49.9
    * - FF
-     - 169.1 to 189.4
-     - 164.9 to 185.7
-     - 24.4
+     - 173.2 to 207.6
+     - 169.3 to 198.6
+     - 38.3
 
 The figures are late arrivals from the flat timing of both levels with sign-off's
 parasitics. The skew limit across the array is 100 ps, 30 ps of it inside a tile, whose
-own skew is 27.0 ps. The timing model carries the insertion as clock-tree arcs on
+own skew is 21.8 ps. In release 1.5 the top's tree reaches the tiles of logical column
+2, at the east end, 18 to 29 ps after the others, which took the skew across the array
+from 34.5 to 49.9 ps at SS (run record Area 1.5, cause A). The timing model carries the insertion as clock-tree arcs on
 ``clk`` and ``clk_rp``, so a timer that propagates clocks into the macro applies it.
 
 The port budgets below count from the mean clock arrival at the block's registers,
-290 to 325 ps after the ``clk`` pin at SS and 165 to 190 ps at FF (table above). The chip balances ``clk``
+301 to 351 ps after the ``clk`` pin at SS and 169 to 208 ps at FF (table above). The chip balances ``clk``
 so that the four arrays' ``clk`` pins see the same arrival, and clocks its own
 registers that exchange data with an array at that array's mean register arrival, not
-at its pin. A register clocked at the array's pin needs 126.6 ps of hold after the edge
+at its pin. A register clocked at the array's pin needs 148.1 ps of hold after the edge
 on ``in_data`` at SS (table below), which it would have to pad with delay cells. Skew
 between the four arrays counts only through the chip's own paths, since the arrays
 share no signal other than clocks, resets and ``scan_en``.
@@ -351,9 +361,9 @@ Every flip-flop is a scan flip-flop. The chains shift at 100 MHz on both clocks,
      - inverted
    * - 1
      - ``clk``
-     - 98 of the top's registers, then ``u_tile_r0_c1``
-     - 3,268
-     - not inverted
+     - 99 of the top's registers, then ``u_tile_r0_c1``
+     - 3,269
+     - inverted
    * - 2
      - ``clk``
      - 97 of the top's registers, then ``u_tile_r0_c2``
@@ -381,17 +391,17 @@ Every flip-flop is a scan flip-flop. The chains shift at 100 MHz on both clocks,
      - inverted
    * - 7
      - ``clk``
-     - 99 of the top's registers, then ``u_tile_r1_c3``
-     - 3,269
-     - inverted
+     - 98 of the top's registers, then ``u_tile_r1_c3``
+     - 3,268
+     - not inverted
    * - 8
      - ``clk_rp``
      - the top's ``clk_rp`` registers
      - 74
      - not inverted
 
-Each chain from 0 to 7 passes through the four chains of its tile, 794, 794, 793 and
-789 flip-flops long, of which the third and the fourth invert. The lengths and
+Each chain from 0 to 7 passes through the four chains of its tile, 794, 791, 792 and
+793 flip-flops long, of which the second and the fourth invert. The lengths and
 inversions are those seen in the scan flush of the final netlists (``make
 scan-shift-tile scan-shift-cgra``): a pattern shifted in comes out after exactly that
 many cycles, and every flip-flop of a chain takes the chain's clock. The scan
@@ -401,8 +411,8 @@ top), and the lengths move with each new base, since the chains are stitched by 
 
 ``scan_en`` changes only while both clocks run at the test rate. It has up to 3,000 ps
 of input delay after the mean clock arrival (0.3 of 10 ns) and none at minimum. In mode
-``scan`` it reaches every scan flip-flop and clock gate with +6,034.0 ps of setup slack
-at SS and +19.9 ps of hold slack at FF (flat timing). ``scan_in`` has up to 4,000 ps of
+``scan`` it reaches every scan flip-flop and clock gate with +5,921.3 ps of setup slack
+at SS and +26.9 ps of hold slack at FF (flat timing). ``scan_in`` has up to 4,000 ps of
 input delay and ``scan_out`` up to 4,000 ps of output delay, both 0.4 of the shift
 period. The block is not built for at-speed test: ``scan_en`` must not switch while
 ``clk`` runs at 0.909 ns.
@@ -421,7 +431,7 @@ every cell of the top's own within 40 um.
 ``handoff/boiro_tile.spares`` and ``handoff/boiro_cgra.spares``, written by ``make
 spare-map`` from the final DEFs and copied into the hand-off set, list each spare:
 island, instance, cell, origin in um, orientation, and whether it is free or used with
-its nets. In release 1.4 every spare of both levels is free. A free spare gate's inputs
+its nets. In release 1.5 every spare of both levels is free. A free spare gate's inputs
 are on its island's tie net (``spare_N_tie_lo``) and its output is open. A spare
 flip-flop has ``D`` on the tie net, ``SE`` on ``scan_en`` and ``CLK`` on a leaf of
 ``clk`` below no clock gate, and it stands in a scan chain, so a fix that uses it
@@ -487,61 +497,92 @@ propagated and no external delay, the timer's reading of the models gives:
      - FF
    * - ``in_data``
      - latest arrival for the next edge; hold after the edge
-     - 898.5; 126.6
-     - 937.7; 91.6
+     - 950.3; 148.1
+     - 960.4; 103.0
    * - ``in_valid``
      - latest arrival; hold
-     - 881.2; 143.4
-     - 916.5; 95.5
+     - 905.3; 159.0
+     - 930.9; 102.9
    * - ``phase_strobe``
      - latest arrival; hold
-     - 950.9; 119.3
-     - 954.8; 95.7
+     - 966.1; 136.0
+     - 962.8; 103.7
    * - ``rp_req``
      - latest arrival; hold
-     - 3,859.9; 26.5
-     - 3,932.9; 24.3
+     - 3,853.4; 44.9
+     - 3,928.5; 32.0
    * - ``rp_we``, ``rp_addr``, ``rp_wdata``
      - latest arrival; hold, the worst of the three
-     - 3,971.6; 37.2
-     - 3,997.1; 33.3
+     - 3,971.5; 38.7
+     - 3,996.8; 33.2
    * - ``scan_in``
      - latest arrival; hold
-     - 923.0; 151.1
-     - 938.4; 101.9
+     - 938.6; 173.4
+     - 950.1; 112.4
    * - ``out_data``
      - clock to output, latest; earliest
-     - 420.8; 351.2
-     - 232.9; 198.2
+     - 426.7; 355.0
+     - 235.3; 200.7
    * - ``out_valid``
      - clock to output, latest; earliest
-     - 370.5; 350.9
-     - 208.5; 197.8
+     - 432.8; 385.2
+     - 243.1; 218.7
    * - ``rp_ack``, ``rp_rdata``
      - clock to output, latest; earliest
-     - 266.8; 202.6
-     - 139.8; 109.2
+     - 270.3; 204.2
+     - 139.9; 110.1
    * - ``scan_out``
      - clock to output, latest; earliest
-     - 479.8; 342.5
-     - 265.9; 181.6
+     - 513.6; 312.3
+     - 290.4; 167.4
 
-Each ``out_valid`` port has its own register in release 1.4, and ``LANE_STATUS`` takes
-an equal copy, so the port leaves at 370.5 ps at SS, against 538.3 ps in releases 1.2
-and 1.3 and 405.4 ps in release 1.1. Against release 1.3, the other figures moved with
-the new layouts of both levels. ``in_data`` must arrive 26.9 ps earlier at SS (898.5
-against 925.4 ps) and needs 6.0 ps more hold; ``in_valid`` may arrive 19.7 ps later
-and needs 10.6 ps more hold. ``phase_strobe`` may arrive 79.5 ps later at SS (950.9
-against 871.4 ps) and needs 61.6 ps more hold (119.3 against 57.7 ps): its path into
-the strobe register no longer passes the spare gates that release 1.3 wired in island
-12. ``rp_ack`` and ``rp_rdata`` leave up to 26.5 ps later, and the other figures moved
-by less than 15 ps. Every port stays inside its budget, which sign-off checks.
+Against release 1.4 the figures moved with the new layouts of both levels, most of all
+with the top's tree, which now clocks the east column's tiles and the egress 18 to 30 ps
+later than the rest (run record Area 1.5, cause A). ``out_valid`` leaves 62.3 ps later
+at SS (432.8 against 370.5 ps) and 34.6 ps later at FF; ``out_data`` 5.9 ps later at SS.
+The inputs may arrive later (``in_data`` 51.8 ps at SS, 950.3 against 898.5 ps) but
+need more hold after the edge at the array's pin: ``in_data`` 21.5 ps more (148.1
+against 126.6 ps), ``in_valid`` 15.6, ``phase_strobe`` 16.7 and ``scan_in`` 22.3 ps more
+at SS, up to 11.4 ps more at FF. ``rp_ack`` and ``rp_rdata`` leave up to 3.5 ps later
+at SS, ``scan_out`` 33.8 ps later, and the register port's inputs need up to 18.4 ps
+more hold at SS. A chip that clocks its registers at the array's mean register arrival,
+as section Clocks asks, meets these holds by that arrival. Every port stays inside its
+budget, which sign-off checks. Release 1.4 gave each ``out_valid`` port its own register, and
+``LANE_STATUS`` takes an equal copy, against 538.3 ps in releases 1.2 and 1.3 and 405.4
+ps in release 1.1.
 
 The reading leaves 16 ports without an arc in mode ``func``: ``scan_en``, held at 0;
 ``rst_n`` and ``rst_rp_n``, which the block bounds by ``set_max_delay`` alone and a
 timing model leaves out; and ``rp_rdata[31:19]``, which no register drives and which
 read 0. The model also leaves out the block's path exceptions that name ``-through`` or
 ``-to`` (the register-port crossings), which can only make it tighter than the block.
+
+What moved in release 1.5
+-------------------------
+
+Release 1.5 changes no function: ``rtl/``, ``model/`` and ``tb/`` are those of release
+1.4. For a chip floorplan that places four arrays:
+
+- Outline: 295.65 x 149.58 um in place of 297.378 x 149.58 um, 1.728 um narrower and
+  as high (44,223.3 against 44,481.8 um2). Four arrays save 1,034 um2 of block area; with
+  the reading's 20 um between them, the 2x2 group is 631.300 x 339.160 um against
+  634.756 x 339.160 um. The origin stays at the lower left corner.
+- Pins: same edges, layers and order, at new positions. On the north edge every pin
+  moved west by up to 0.72 um (``clk`` to x = 149.964 um, ``clk_rp`` to 139.404 um), on
+  the south edge by up to 1.44 um; the east and west pins did not move, since the height
+  did not change. ``boiro_cgra.pins`` gives every position; a chip route to the array
+  keeps its order and shifts with the pins.
+- Inside: the tile is 60.48 um square (61.02 um in 1.4), every channel 11.88 um, the
+  tiles at x = 9.072, 81.432, 153.792 and 226.152 um and y = 6.48 and 78.84 um.
+- Power: the supplies, grid layers, widths and pitches are those of release 1.4; the
+  straps' offsets follow the outline. The bumps keep their 50 um grid and rails; the
+  grid is centred on the narrower die, so the columns moved 0.864 um west (x = 22.825 +
+  50k um) and the rows stayed (y = 24.79, 74.79 and 124.79 um). The array takes 55.8 mW
+  in the peak window (55.0 in 1.4), and the drop maps give 1.30% and 1.21% of the 3%.
+- Timing: the block's budgets are unchanged; the model's pin timing moved as section
+  Port timing gives, ``out_valid`` most of all (62.3 ps later at SS).
+- Scan: chains 1 and 7 changed length and inversion (section Scan); the chip's test
+  program takes the new lengths.
 
 What was not checked
 --------------------

@@ -573,7 +573,8 @@ Tile
 ~~~~
 
 The tile is square, sized from its synthesized and scan-inserted cell area at 58%
-utilization (61.02 um a side at ``DELAY_DEPTH`` 12). The north edge carries ``clk``, ``rst``, the north and south link pins, the
+utilization in whole rows, rounded up, with a margin of 1.08 um (section Size): 60.48
+um a side from release 1.5, 61.02 um in releases 1.0 to 1.4. The north edge carries ``clk``, ``rst``, the north and south link pins, the
 configuration and swap pins and the scan pins. The east and west edges carry the east
 and west link pins. The switch lies along the north half with its output registers near
 their pins, the delay lines below it and the two PEs in the south half. Signals route on
@@ -621,9 +622,19 @@ over the middle tile on M6 and M7.
 The strips are 9 um wide on the west and east, 10 um on the north and 5 um on the south.
 With a square tile of side ``t`` and channels of width ``c``, the die is
 ``18 + 4t + 3c`` wide and ``15 + 2t + c`` high, so its width less twice its height is
-``18 + c - 30``, which is 0 for ``c = 12`` um whatever the tile's size. With the tile at
-61.02 um and the channels snapped to the placement grid and the tracks (11.88 um), the
-die is 297.38 x 149.58 um, a ratio of 1.99.
+``18 + c - 30``, which is 0 for ``c = 12`` um whatever the tile's size. The tiles are
+then snapped to a step of 0.432 um across (sites and M5 tracks) and 2.16 um up (rows
+and M4 tracks), so that their pins land on the top's tracks in each orientation, and
+snapping never widens a channel: the west column and the south row go up from their
+strips, and each next column and the north row down from a full channel. The north
+row is mirrored, so its tiles' M4 pins meet the tracks half a step from the south
+row's, and the centre channel can be 9.72 or 11.88 um wide, not 10.80. With the tile at
+60.48 um (release 1.5) every channel is 11.88 um and the die is 295.65 x 149.58 um
+(44,223.3 um2, a ratio of 1.98); with the 61.02 um tile of releases 1.0 to 1.4 the
+column channels were 11.664, 11.88 and 11.664 um, the centre channel 10.80 um and the
+die 297.378 x 149.58 um (44,481.8 um2). The die's height is the same in both: the
+tiles' 1.08 um less height went to the wider centre channel. ``make top-regions``
+reports the strips and channels with the utilization of the top's cells in each.
 
 Link-hop timing
 ---------------
@@ -681,11 +692,15 @@ An ECO, a rebuilt tree or a new speed grade starts from these rules:
   mean, so the pin changes 93 ps after it, 32 ps inside the 125. A gate added after the
   register, a smaller register or a longer wire to the pin comes straight off those
   32 ps.
-- The four link-output banks are clocked ahead of the mean: their clock gates take the
-  clock from a buffer of their own on the tree's root (``clkbuf_link_outputs``), which
-  clocks them 5 to 15 ps before the mean at SS. A tree built without that branch put
-  them 34 ps after the mean, and the link outputs missed by 14 ps. A rebuilt tree must
-  keep the branch, and the skew inside the tile within its 30 ps.
+- The four link-output banks' clock gates take the clock from a buffer of their own
+  near the tree's root (``clkbuf_link_outputs``), which clocked them 5 to 15 ps before
+  the mean at SS in releases 1.0 to 1.2. A tree built without that branch put them 34
+  ps after the mean, and the link outputs missed by 14 ps. The trees of releases 1.4
+  and 1.5 clock them after the mean even with the branch (1.4: 13.4 ps in sign-off's
+  port skew item; 1.5: 2.9 to 8.7 ps by ``make clock-tile`` with the flow's derates),
+  and the output setup keeps +17.8 and +19.1 ps. A rebuilt tree must keep the branch,
+  the skew inside the tile within its 30 ps, and the banks' arrival against the mean
+  read before routing (``make clock-tile``).
 - A link input reaches its first register through the switch's four mux gates; a fifth
   gate, or logic ahead of the muxes, comes out of the 335 ps.
 - After any change the tile's whole sign-off and the flat timing across both levels
@@ -796,8 +811,9 @@ Manhattan distance of the nearest cell of a complete island: 16 um in the tile a
 at the top. The check measures from cell centre to cell centre, which overstates the
 distance.
 
-The tile has 16 islands on a 4 x 4 grid over its 58.86 um core, 14.7 um apart. A core
-corner lies 7.36 um from the nearest grid point in each direction, 14.7 um in all. The
+The tile has 16 islands on a 4 x 4 grid over its 58.32 um core (release 1.5), 14.58 um
+apart. A core corner lies 7.29 um from the nearest grid point in each direction, 14.58
+um in all. The
 cells of an island are spread about 3.5 um along their rows either side of its point,
 so the rule holds with room for legalization.
 
@@ -876,12 +892,17 @@ correct it: a placed tile holds about 12,700 instances, and the array about 111,
 before clock trees and repair. The tile's side follows from its own cell area: 61.02 um
 at 58% utilization of the scan-inserted cells, against the 75 to 90 um first quoted.
 
-From release 1.4 the outline is held at that size, 218 rows of 0.27 um in a 58.86 um
-core, because both levels' outlines are locked. The circular delay lines synthesize
-to 10,200 cells and 3,138 registers, and their scan-inserted cell area of 1,971.9 um2
-starts the core at 56.9%, below the floorplan check's band of 57% to 59% around the
-58% target. The miss is listed as open, since growing cells to fill the band would add
-logic that serves no function.
+Release 1.4 held the outline at that size, 218 rows of 0.27 um in a 58.86 um core. Its
+circular delay lines synthesize to 10,200 cells and 3,138 registers, and their
+scan-inserted cell area of 1,971.9 um2 started that core at 56.9%, below the floorplan
+check's band of 57% to 59% around the 58% target.
+
+From release 1.5 the floorplan sizes the core from the cell area again, as releases
+1.0 to 1.2 did: the fewest whole rows whose square holds the scan-inserted cells at 58%
+or less. 1,971.9 um2 at 58% needs 3,399.8 um2, a side of 58.31 um, so the core has 216
+rows (58.32 um, 1,080 sites of 0.054 um) and starts at 57.98%; with the margin of 1.08
+um the die is 60.48 um square, 3,657.8 um2, 65.6 um2 less than in release 1.4. A later
+change of the netlist resizes the tile, and the floorplan check holds the rule.
 
 RTL freeze
 ----------
@@ -917,3 +938,8 @@ The configuration store gains the next-delay output that the read pointers load 
 The egress gives each ``out_valid`` port a register of its own, with an equal copy for
 ``LANE_STATUS``, because in release 1.2 the register port's load on the port register
 had added up to 133 ps to the port's clock-to-output. Nothing else in the RTL changes.
+
+Release 1.5 changes nothing in ``rtl/``, ``model/`` or ``tb/``; they stand as at commit
+55ea2bb. It is a physical change: the tile's outline is sized at 58% again (section
+Size), and the top's outline, the pin positions of both levels and the grid's strap
+offsets follow from it.

@@ -351,3 +351,36 @@ before global routing. The record of each run gives its cause and what followed.
      - 0
      -
      - :doc:`release-1.4`
+   * - 1.5 tile sized at 58% from the cell area, pins respaced (working build of 55bcfec)
+     - ``boiro_tile``
+     - whole sign-off PASS with ``--record``; 216 rows, 57.98% at the start, floorplan
+       check passes its band; own checks pass
+     - +19.1
+     - 0
+     - +7.0
+     - 14 edges over the adjusted capacity, all with free tracks
+     - 0
+     - 2,264.1 (die 60.48 um square, 3,657.8)
+     - :doc:`area-1.5`
+   * - 1.5 top on that tile (working build of 55bcfec)
+     - ``boiro_cgra``
+     - whole sign-off PASS with ``--record``, 295.65 x 149.58 um, every channel 11.88
+       um; own checks pass with the spare maps written again
+     - +189.0
+     - 0
+     - +16.0
+     - 0
+     - 0
+     - 782.5 of own cells (die 44,223.3)
+     - :doc:`area-1.5`
+   * - release 1.4 layouts rebuilt from 55ea2bb for the comparison of release 1.5
+     - both
+     - both levels to GDS, sign-off ``parasitics``, flat timing, ``make clock-tile`` and
+       ``make top-regions`` from the head; figures of release 1.4 again
+     - flat +24.4
+     - 0
+     - flat +7.7
+     - tile 9 edges over the adjusted capacity; top 0
+     - 0
+     -
+     - :doc:`area-1.5`
