@@ -384,3 +384,14 @@ before global routing. The record of each run gives its cause and what followed.
      - 0
      -
      - :doc:`area-1.5`
+   * - release 1.5, ``make signoff`` and ``--release`` from a clean clone of 6c1a949
+     - both
+     - whole sign-off of the tile and the top with ``lock``, own checks, release
+       sign-off, hand-off and its reading, PASS; nothing open
+     - tile +19.1, top +189.0
+     - 0
+     - tile +7.0, top +16.0
+     - 0
+     - 0
+     - tile 2,264.1; top 782.5 of own cells
+     - :doc:`release-1.5`
