@@ -426,6 +426,7 @@ handoff-read:
 	for corner in slow fast; do \
 	  libs='$(call handoff_corner_libs,slow)'; [ $$corner = fast ] && libs='$(call handoff_corner_libs,fast)'; \
 	  CORNER=$$corner LIBS="$$libs $(HANDOFF)/boiro_cgra/boiro_cgra_$$corner.lib" RTL=$(ROOT)/rtl/top/boiro_cgra.sv \
+	    SDC=$(HANDOFF)/boiro_cgra/boiro_cgra_func.sdc \
 	    NETLIST=$(ROOT)/tests/cases/soc_four_arrays.v REPORT=$(HANDOFF)/read/timer_$$corner.rpt \
 	    sta -no_init -no_splash -exit $(ROOT)/flow/scripts/read_handoff_timer.tcl > $(HANDOFF)/read/timer_$$corner.log 2>&1 || status=1; \
 	  grep -hE "^(pass|FAIL)" $(HANDOFF)/read/timer_$$corner.rpt 2>/dev/null | sed "s/^/$$corner /"; \

@@ -11,8 +11,10 @@ set scan_en_free [expr {$top_mode in {flow scan}}]
 # section Test), so its budgets count from that period in every mode
 set test_period 10000.0
 
-# clocks
-set clk_period [expr {$shift ? 10000.0 : 909.0}]
+# clocks: the core period of the 1.2 GHz grade (specification, section
+# Clocks), set here once; shift and scan run at the test rate
+set core_period 833.0
+set clk_period [expr {$shift ? 10000.0 : $core_period}]
 set rp_period [expr {$shift ? 10000.0 : 4000.0}]
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name clk_rp -period $rp_period [get_ports clk_rp]
@@ -40,15 +42,18 @@ source /opt/signoff/sdc.tcl
 set on_clk [at_mean_arrival clk]
 set on_rp [at_mean_arrival clk_rp]
 
-# sample lanes, west in and east out, and the phase strobe on clk; shift mode
-# keeps the same shares of its longer period
+# sample lanes, west in and east out, and the phase strobe on clk. The
+# delays are the neighbours' times in ps (specification, section Clocks),
+# not shares of the period: fixed in mode func and in the flow. Modes shift
+# and scan keep the same shares of their test period.
+set io_scale [expr {$shift ? $clk_period / $core_period : 1.0}]
 set lane_inputs [get_ports {in_valid* in_data*}]
 set lane_outputs [get_ports {out_valid* out_data*}]
-set_input_delay {*}$on_clk -max [expr {365.0 / 909 * $clk_period}] $lane_inputs
+set_input_delay {*}$on_clk -max [expr {365.0 * $io_scale}] $lane_inputs
 set_input_delay {*}$on_clk -min 0 $lane_inputs
-set_output_delay {*}$on_clk -max [expr {410.0 / 909 * $clk_period}] $lane_outputs
+set_output_delay {*}$on_clk -max [expr {410.0 * $io_scale}] $lane_outputs
 set_output_delay {*}$on_clk -min 0 $lane_outputs
-set_input_delay {*}$on_clk -max [expr {320.0 / 909 * $clk_period}] [get_ports phase_strobe]
+set_input_delay {*}$on_clk -max [expr {320.0 * $io_scale}] [get_ports phase_strobe]
 set_input_delay {*}$on_clk -min 0 [get_ports phase_strobe]
 
 # register port on clk_rp
@@ -101,17 +106,22 @@ if {$top_mode eq "flow"} {
   set_input_delay {*}$on_clk -min -20 $clk_scan_in
 }
 
-# asynchronous resets, each bounded to one clk period
+# asynchronous resets, each bounded to one core period: the release must
+# reach its synchronizer's first stage within the cycle it is taken in, so
+# the bound follows the core period in every mode
 # rst_n only reaches the clear pins of its synchronizer on clk
-set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # rst_n has no hold relation to clk, its synchronizer takes the release
 set_false_path -hold -from [get_ports rst_n]
 # rst_rp_n only reaches the clear pins of its synchronizer on clk_rp
-set_max_delay 909 -ignore_clock_latency -from [get_ports rst_rp_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_rp_n]
 # rst_rp_n has no hold relation to clk_rp, its synchronizer takes the release
 set_false_path -hold -from [get_ports rst_rp_n]
 
-# register port crossings, each bounded to one clk period
+# register port crossings, each bounded to one core period: a level or a
+# word must settle within one cycle of clk, the faster clock, so that the
+# two-flop synchronizer's count of cycles holds; the bound follows the core
+# period in every mode
 set rp_request_level [get_cells u_register_port.request_level*]
 set core_request_sync [get_cells u_register_port.u_request_sync.meta*]
 set core_acknowledge_level [get_cells u_register_port.acknowledge_level*]
@@ -122,18 +132,18 @@ set core_read_data [get_cells u_register_port.read_data*]
 set rp_read_data [get_cells u_register_port.response_data*]
 
 # request level from clk_rp into its two-flop synchronizer on clk
-set_max_delay 909 -ignore_clock_latency -from $rp_request_level -to $core_request_sync
+set_max_delay $core_period -ignore_clock_latency -from $rp_request_level -to $core_request_sync
 # the request level is asynchronous to clk, so it has no hold check
 set_false_path -hold -from $rp_request_level -to $core_request_sync
 # acknowledge level from clk into its two-flop synchronizer on clk_rp
-set_max_delay 909 -ignore_clock_latency -from $core_acknowledge_level -to $rp_acknowledge_sync
+set_max_delay $core_period -ignore_clock_latency -from $core_acknowledge_level -to $rp_acknowledge_sync
 # the acknowledge level is asynchronous to clk_rp, so it has no hold check
 set_false_path -hold -from $core_acknowledge_level -to $rp_acknowledge_sync
 # request words are held while the synchronized request enables their capture on clk
-set_max_delay 909 -ignore_clock_latency -from $rp_request_words -to $core_access_words
+set_max_delay $core_period -ignore_clock_latency -from $rp_request_words -to $core_access_words
 # request words change only after the handshake ends, long after their capture, so they have no hold check
 set_false_path -hold -from $rp_request_words -to $core_access_words
 # read data is held while the synchronized acknowledge enables its capture on clk_rp
-set_max_delay 909 -ignore_clock_latency -from $core_read_data -to $rp_read_data
+set_max_delay $core_period -ignore_clock_latency -from $core_read_data -to $rp_read_data
 # read data changes only at the next access, long after its capture, so it has no hold check
 set_false_path -hold -from $core_read_data -to $rp_read_data

@@ -4,8 +4,10 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set tile_mode $::env(SIGNOFF_MODE)
 }
 
-# clock
-set clk_period [expr {$tile_mode eq "shift" ? 10000.0 : 909.0}]
+# clock: the core period of the 1.2 GHz grade (specification, section Clocks),
+# set here once; shift runs at the test rate
+set core_period 833.0
+set clk_period [expr {$tile_mode eq "shift" ? 10000.0 : $core_period}]
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -31,9 +33,10 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # link ports
-# One hop between tiles at 909 ps spends 125 ps of skew, 27 of uncertainty, 125 from
-# clock to output, 190 on the top's wire and 335 from input to setup, and keeps 107.
-# So the input delay is 909 - 27 - 335 = 547 and the output delay 909 - 27 - 125 = 757.
+# One hop between tiles at 833 ps spends 125 ps of skew, 27 of uncertainty, 125 from
+# clock to output, 190 on the top's wire and 335 from input to setup, and keeps 31
+# (specification, section Link-hop timing). The tile's shares are fixed times, so
+# the input delay is 833 - 27 - 335 = 471 and the output delay 833 - 27 - 125 = 681.
 # Shift mode keeps the tile's own share and gives the rest of its period outside.
 set link_inputs [get_ports {north_in_* east_in_* south_in_* west_in_*}]
 set link_outputs [get_ports {north_out_* east_out_* south_out_* west_out_*}]

@@ -83,10 +83,15 @@ reason = "while shifting, the reset synchronizers' flops take their data through
 # constant output on them and they need no [[allow]] entry, which would fail
 # as a name that matches no finding.
 
-# power recovery of release 1.4, from the 80.49 mW of release 1.3
+# the 1.2 GHz grade of release 1.6: the core period of 833 ps, and the power
+# goal of release 1.4 (61.5 mW at 1.1 GHz) scaled by 1.2 / 1.1
+[[goal]]
+figure = "period_ns"
+max = 0.833
+
 [[goal]]
 figure = "power_mw"
-max = 61.5
+max = 67.1
 
 # area recovery of release 1.5: the top's outline follows the 60.48 um tile,
 # 295.65 x 149.58 um after snapping (44,223.3 um2)

@@ -14,17 +14,21 @@ synth = "build/synth/boiro_tile/boiro_tile.v"
 def = "build/boiro_tile/final/6_final.def"
 gds = "build/boiro_tile/final/6_final.gds"
 
-# link ports from the link-hop budget of the specification
+# link ports from the link-hop budget of the specification (section Link-hop
+# timing): the tile's shares of a hop are fixed times, 335 ps from a link input
+# pin to setup and 125 ps from the mean clock to a link output pin, so at the
+# 833 ps core period the inputs arrive 833 - 27 - 335 = 471 ps and the outputs
+# are taken 833 - 27 - 125 = 681 ps after the mean clock
 [[timing.port]]
 name = "*_in_*"
 modes = ["func"]
-input_ns = [0.0, 0.547]
+input_ns = [0.0, 0.471]
 driver = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]
 name = "*_out_*"
 modes = ["func"]
-output_ns = [0.0, 0.757]
+output_ns = [0.0, 0.681]
 load_ff = 4
 
 [[timing.port]]
@@ -49,10 +53,15 @@ reason = "no context word has a field in bits 27 or 31 (interface document, sect
 # constant output on them and they need no [[allow]] entry, which would fail
 # as a name that matches no finding.
 
-# power recovery of release 1.4: a quarter off the 9.72 mW of release 1.3
+# the 1.2 GHz grade of release 1.6: the core period of 833 ps, and the power
+# goal of release 1.4 (7.3 mW at 1.1 GHz) scaled by 1.2 / 1.1
+[[goal]]
+figure = "period_ns"
+max = 0.833
+
 [[goal]]
 figure = "power_mw"
-max = 7.3
+max = 8.0
 
 # area recovery of release 1.5: the outline sized from the cell area at 58%
 # again, 216 rows and a die of 60.48 um square (3,657.8 um2)

@@ -2,7 +2,7 @@
 
 module four_state_tb;
 
-  localparam real CLK_PERIOD = 0.909;
+  localparam real CLK_PERIOD = 0.833;
   localparam real RP_PERIOD = 4.0;
   localparam int TILES = 8;
   localparam int RUN_CYCLES = 400;

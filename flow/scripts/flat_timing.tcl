@@ -58,6 +58,8 @@ set hold_tns [total_negative_slack -min]
 verdict [expr {$setup_wns >= 0}] [format "setup WNS %.1f ps, TNS %.1f ps" $setup_wns $setup_tns]
 verdict [expr {$hold_wns >= 0}] [format "hold WNS %.1f ps, TNS %.1f ps" $hold_wns $hold_tns]
 report_checks -path_delay max -group_path_count 3 -digits 1 > $::env(REPORT).setup_paths
+source [file join [file dirname [info script]] unit_slack.tcl]
+unit_slack_report $::env(REPORT).units 10
 report_checks -path_delay min -group_path_count 3 -digits 1 > $::env(REPORT).hold_paths
 file delete $::env(REPORT).input_hold_paths
 foreach port [get_ports scan_in*] {
@@ -165,7 +167,8 @@ foreach tile $tiles {
   }
 }
 if {$hops > 0} {
-  verdict [expr {$worst_setup >= 0}] [format "link hops: %d timed, worst setup slack %.1f ps (margin in the budget 107 ps)" $hops $worst_setup]
+  verdict [expr {$worst_setup >= 0}] [format "link hops: %d timed, worst setup slack %.1f ps (margin in the budget %.0f ps)" $hops $worst_setup \
+    [expr {$period - 27 - 125 - 125 - 190 - 335}]]
   verdict [expr {$worst_hold >= 0}] [format "link hops: worst hold slack %.1f ps" $worst_hold]
   if {$mode eq "func"} {
     note "link hops over a part of the budget: $over_budget (budget source 125, wire 190, destination 335, skew 125 ps)"

@@ -6,6 +6,7 @@
 #   CORNER   slow or fast
 #   LIBS     the kit's Liberty of the corner and the view (boiro_cgra_CORNER.lib)
 #   RTL      the top's RTL, whose port list the view must match
+#   SDC      the hand-off set's SDC of mode func, whose clocks give the periods
 #   NETLIST  tests/cases/soc_four_arrays.v
 #   REPORT   verdicts and figures
 
@@ -92,8 +93,25 @@ link_design soc_four_arrays
 set arrays [get_cells u_array*]
 verdict [expr {[llength $arrays] == 4}] "[llength $arrays] arrays linked in the scratch chip"
 
-create_clock -name clk -period 909 [get_ports clk]
-create_clock -name clk_rp -period 4000 [get_ports clk_rp]
+# the periods of the level's SDC in mode func, as the hand-off set gives it
+set periods [dict create]
+set sdc_file [open $::env(SDC)]
+foreach line [split [read $sdc_file] "\n"] {
+  if {[regexp {^create_clock -name (\S+) -period ([0-9.]+) } $line -> name period]} {
+    dict set periods $name $period
+  }
+}
+close $sdc_file
+verdict [expr {[dict exists $periods clk] && [dict exists $periods clk_rp]}] \
+  "clock periods from [file tail $::env(SDC)]: [dict get [dict merge {clk none clk_rp none} $periods] clk] ps for clk,\
+ [dict get [dict merge {clk none clk_rp none} $periods] clk_rp] ps for clk_rp"
+if {![dict exists $periods clk] || ![dict exists $periods clk_rp]} {
+  note "$failures failures"
+  close $report
+  exit 1
+}
+create_clock -name clk -period [dict get $periods clk] [get_ports clk]
+create_clock -name clk_rp -period [dict get $periods clk_rp] [get_ports clk_rp]
 set_propagated_clock [all_clocks]
 
 # every port of array 0 at zero external delay, on the clock that the
@@ -152,7 +170,7 @@ foreach {name chip} $outputs {
     lappend untimed $name
     continue
   }
-  set period [expr {[port_clock $name] eq "clk" ? 909.0 : 4000.0}]
+  set period [dict get $periods [port_clock $name]]
   dict lappend groups [group_of $name] [list output [expr {$period - $setup}] $hold]
 }
 

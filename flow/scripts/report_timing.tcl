@@ -46,3 +46,7 @@ foreach {label from to} [list \
 }
 report_checks -corner fast -path_delay min -group_path_count 3 -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -violators >> $report
+
+# setup slack by unit at the slow corner
+source [file join [file dirname [info script]] unit_slack.tcl]
+unit_slack_report $report.units 10 slow
