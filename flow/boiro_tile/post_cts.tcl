@@ -29,6 +29,30 @@ foreach gate $gates {
 }
 $buffer setLocation [expr {$x / [llength $gates]}] [expr {$y / [llength $gates]}]
 $buffer setPlacementStatus PLACED
+
+# link bank buffers
+# The tree builder may give a bank's leaves its smallest buffer: at 833 ps the
+# west bank's leaves came out as BUFx4 with 10 and 11 registers each, and once
+# routed that bank was clocked 10 ps after the other three. Every buffer below
+# the four gates takes the branch buffer's size.
+set bank_master [[ord::get_db] findMaster $::env(TILE_LINK_CLOCK_BUFFER)]
+foreach gate $gates {
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach pin [$net getITerms] {
+      set inst [$pin getInst]
+      if {[$pin getIoType] ne "INPUT" || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      if {[[$inst getMaster] getName] eq "BUFx4_ASAP7_75t_L"} {
+        $inst swapMaster $bank_master
+      }
+      lappend nets [[$inst findITerm Y] getNet]
+    }
+  }
+}
 global_connect
 detailed_placement
 
