@@ -1,6 +1,6 @@
-# cosimulation of the tile against the tile of release 1.3
+# cosimulation of the tile against the tile of release 1.5
 COSIM_BUILD = $(BUILD)/cosim
-COSIM_RELEASE = 3e4b16b
+COSIM_RELEASE = 6c1a949
 COSIM_RELEASED = $(ROOT)/tests/cases/released_tile
 COSIM_RELEASED_RTL = $(COSIM_RELEASED)/boiro_pkg_released.sv \
   $(filter-out %/boiro_pkg_released.sv,$(sort $(wildcard $(COSIM_RELEASED)/*.sv)))
