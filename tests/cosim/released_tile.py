@@ -18,7 +18,7 @@ def git(root, *words):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--root", default=Path(__file__).resolve().parents[2], type=Path)
-    parser.add_argument("--commit", default="3e4b16b")
+    parser.add_argument("--commit", default="6c1a949")
     parser.add_argument("--suffix", default="_released")
     parser.add_argument("out", type=Path)
     args = parser.parse_args()
