@@ -93,8 +93,8 @@ max = 0.833
 figure = "power_mw"
 max = 67.1
 
-# area recovery of release 1.5: the top's outline follows the 60.48 um tile,
-# 295.65 x 149.58 um after snapping (44,223.3 um2)
+# the top's outline follows the 60.75 um tile of release 1.6, 296.514 x
+# 149.58 um after snapping (44,352.6 um2)
 [[goal]]
 figure = "die_area_um2"
-max = 44224
+max = 44353

@@ -63,8 +63,8 @@ max = 0.833
 figure = "power_mw"
 max = 8.0
 
-# area recovery of release 1.5: the outline sized from the cell area at 58%
-# again, 216 rows and a die of 60.48 um square (3,657.8 um2)
+# the outline sized from the scan-inserted cell area at 58%: 217 rows and a
+# die of 60.75 um square (3,690.6 um2) for the netlist of release 1.6
 [[goal]]
 figure = "die_area_um2"
-max = 3658
+max = 3691

@@ -10,8 +10,10 @@
 # (steps of 0.432 um across and 2.16 um up) never widens a channel: it can
 # take up to 0.43 um off a column channel and up to 2.16 um off the centre
 # channel, where the mirrored north row's pins meet the tracks half a step
-# from the south row's. The 60.48 um tile of release 1.5 gives a die of
-# 295.65 x 149.58 um with every channel 11.88 um; the 61.02 um tile of
+# from the south row's. The 60.75 um tile of release 1.6 gives a die of
+# 296.514 x 149.58 um with column channels of 11.772, 11.88 and 11.772 um and
+# a centre channel of 11.34 um; the 60.48 um tile of release 1.5 gave 295.65
+# x 149.58 um with every channel 11.88 um; the 61.02 um tile of
 # releases 1.0 to 1.4 gave 297.378 x 149.58 um with column channels of 11.664,
 # 11.88 and 11.664 um and a centre channel of 10.8 um (the floorplan's
 # FLW-0935 to FLW-0937 lines).

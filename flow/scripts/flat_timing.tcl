@@ -167,8 +167,12 @@ foreach tile $tiles {
   }
 }
 if {$hops > 0} {
-  verdict [expr {$worst_setup >= 0}] [format "link hops: %d timed, worst setup slack %.1f ps (margin in the budget %.0f ps)" $hops $worst_setup \
-    [expr {$period - 27 - 125 - 125 - 190 - 335}]]
+  if {$mode eq "func"} {
+    set budget [format " (margin in the budget %.0f ps)" [expr {$period - 27 - 125 - 125 - 190 - 335}]]
+  } else {
+    set budget ""
+  }
+  verdict [expr {$worst_setup >= 0}] [format "link hops: %d timed, worst setup slack %.1f ps%s" $hops $worst_setup $budget]
   verdict [expr {$worst_hold >= 0}] [format "link hops: worst hold slack %.1f ps" $worst_hold]
   if {$mode eq "func"} {
     note "link hops over a part of the budget: $over_budget (budget source 125, wire 190, destination 335, skew 125 ps)"
