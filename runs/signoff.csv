@@ -1,25 +1,25 @@
 name,figure,value
-boiro_cgra,bench_cycles,3999
+boiro_cgra,bench_cycles,4168
 boiro_cgra,bench_lost_samples,0
 boiro_cgra,bench_macs_per_cycle,32
 boiro_cgra,bench_passthrough_cycles,5
-boiro_cgra,bench_peak_end_ns,3613.73
-boiro_cgra,bench_peak_start_ns,1752.1
+boiro_cgra,bench_peak_end_ns,3452.37
+boiro_cgra,bench_peak_start_ns,1746.38
 boiro_cgra,bench_samples_in_per_cycle,4
 boiro_cgra,bench_samples_out_per_cycle,4
-boiro_cgra,cell_area_um2,782.523
-boiro_cgra,core_area_um2,43266.3
-boiro_cgra,die_area_um2,44223.3
+boiro_cgra,cell_area_um2,809.904
+boiro_cgra,core_area_um2,43393.7
+boiro_cgra,die_area_um2,44352.6
 boiro_cgra,excepted_endpoints,296
 boiro_cgra,exceptions,14
-boiro_cgra,hold_slack_ns,0.015982
-boiro_cgra,max_delays_ns,0.909
-boiro_cgra,period_ns,0.909
-boiro_cgra,power_mw,55.8337
-boiro_cgra,setup_slack_ns,0.188999
-boiro_cgra,synth_cells,2146
+boiro_cgra,hold_slack_ns,0.017084
+boiro_cgra,max_delays_ns,0.833
+boiro_cgra,period_ns,0.833
+boiro_cgra,power_mw,60.8988
+boiro_cgra,setup_slack_ns,0.093463
+boiro_cgra,synth_cells,2145
 boiro_cgra,timed_endpoints,6586
-boiro_cgra,wire_length_um,111168
+boiro_cgra,wire_length_um,111682
 boiro_cgra_lane_status,bench_cycles,3999
 boiro_cgra_lane_status,bench_lost_samples,0
 boiro_cgra_lane_status,bench_macs_per_cycle,32
@@ -62,23 +62,23 @@ boiro_cgra_strobe_hold,setup_slack_ns,0.148199
 boiro_cgra_strobe_hold,synth_cells,2138
 boiro_cgra_strobe_hold,timed_endpoints,6568
 boiro_cgra_strobe_hold,wire_length_um,111082
-boiro_tile,bench_cycles,3999
+boiro_tile,bench_cycles,4168
 boiro_tile,bench_lost_samples,0
 boiro_tile,bench_macs_per_cycle,32
 boiro_tile,bench_passthrough_cycles,5
-boiro_tile,bench_peak_end_ns,3613.73
-boiro_tile,bench_peak_start_ns,1752.1
+boiro_tile,bench_peak_end_ns,3452.37
+boiro_tile,bench_peak_start_ns,1746.38
 boiro_tile,bench_samples_in_per_cycle,4
 boiro_tile,bench_samples_out_per_cycle,4
-boiro_tile,cell_area_um2,2264.1
-boiro_tile,core_area_um2,3401.22
-boiro_tile,die_area_um2,3657.83
+boiro_tile,cell_area_um2,2189.64
+boiro_tile,core_area_um2,3432.79
+boiro_tile,die_area_um2,3690.56
 boiro_tile,excepted_endpoints,0
 boiro_tile,exceptions,2
-boiro_tile,hold_slack_ns,0.00696
-boiro_tile,period_ns,0.909
-boiro_tile,power_mw,6.65134
-boiro_tile,setup_slack_ns,0.019107
-boiro_tile,synth_cells,10200
+boiro_tile,hold_slack_ns,0.005642
+boiro_tile,period_ns,0.833
+boiro_tile,power_mw,7.23981
+boiro_tile,setup_slack_ns,0.010604
+boiro_tile,synth_cells,10215
 boiro_tile,timed_endpoints,13060
-boiro_tile,wire_length_um,75499.9
+boiro_tile,wire_length_um,97273.8
