@@ -436,11 +436,26 @@ handoff-read:
 # continuous integration: the bench and its mutants at both levels, the tile
 # through placement with its checks, spares and equivalence, the early
 # sign-off of both levels, and the co-simulation of the released and the
-# current tile
+# current tile. The two function runs read only sources, so they run beside
+# the layout steps; each of them compiles the bench three times, and one file
+# of it takes about five minutes.
 SIGNOFF_JOBS ?= 8
+CI_FUNCTION = lock,design,bench,coverage,mutants
+.PHONY: ci ci-layout
 ci:
-	signoff run signoff/boiro_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_tile_function
-	signoff run signoff/boiro_cgra.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_cgra_function
+	@mkdir -p build/ci; status=0; \
+	signoff run signoff/boiro_tile.toml --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out build/signoff/ci_tile_function \
+	  > build/ci/tile_function.log 2>&1 & tile=$$!; \
+	signoff run signoff/boiro_cgra.toml --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out build/signoff/ci_cgra_function \
+	  > build/ci/cgra_function.log 2>&1 & cgra=$$!; \
+	$(MAKE) --no-print-directory ci-layout || status=1; \
+	wait $$tile || status=1; \
+	wait $$cgra || status=1; \
+	cat build/ci/tile_function.log build/ci/cgra_function.log; \
+	[ $$status = 0 ] || echo "make ci: a step failed"; \
+	exit $$status
+
+ci-layout:
 	$(MAKE) --no-print-directory place-tile
 	$(MAKE) --no-print-directory check-floorplan-tile
 	$(MAKE) --no-print-directory check-spares-case
