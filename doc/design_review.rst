@@ -459,3 +459,64 @@ Release 1.5, area recovery
      - The plan names sign-off's ``func`` and ``shift`` and the project's own ``scan``,
        which times the changes of ``scan_en`` at the test period.
      - ``make flat-timing``, in the run record Area 1.5
+
+Release 1.6, the 1.2 GHz grade
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The top's constraints scaled the ingress, egress and strobe delays with the
+       period (365 / 909 of it), which at 833 ps gives 334.5, 375.7 and 293.2 ps, under
+       the specification's 365, 410 and 320 ps, and times the ports too kindly.
+     - serious
+     - The core period is set once in each SDC. The three delays are fixed in ps in mode
+       ``func`` and in the flow, and only modes ``shift`` and ``scan`` scale them by
+       their period over the core period.
+     - sign-off ``sdc`` at the top; ``make flat-timing``
+   * - G2
+     - The tile's configuration required its link ports at the 909 ps values, 0.547 and
+       0.757 ns, which at 833 ps would leave 259 ps from a link input pin to setup
+       against the 335 ps of the hop budget.
+     - serious
+     - The entries are 0.471 and 0.681 ns (833 - 27 - 335 and 833 - 27 - 125), with the
+       reason in the configuration, the tile SDC's comment and the specification,
+       section Link-hop timing.
+     - sign-off ``sdc`` at the tile; flat timing over all 32 hops
+   * - G3
+     - Both design descriptions gave ``clk`` 0.909 ns, so the bench's workload, power and
+       IR would run at 1.1 GHz and the power check, which takes the SDC's period, would
+       fail.
+     - serious
+     - Period and target are 0.833 ns at both levels.
+     - sign-off ``power`` and ``ir`` at both levels; the IR maps at 1.25 times the 1.2
+       GHz peak
+   * - G4
+     - Sign-off's record holds the 909 ps figures, 8 to 9% off in period, power and the
+       peak window.
+     - lesser
+     - The record is renewed at both levels with ``--record``.
+     - sign-off ``record`` in the release run
+   * - G5
+     - The hand-off reading's timer created ``clk`` at 909 ps, so its input figures would
+       be 76 ps late for the grade.
+     - lesser
+     - The timer takes both periods from the hand-off set's SDC of mode ``func`` and fails
+       when it finds neither. It was seen to fail on a copy of that SDC without its
+       clocks.
+     - ``make handoff-read`` in the release run
+   * - G6
+     - The example of a stage balance completed the PE's term in stage 3 with its own
+       carry-propagate add, which would only move the critical path there.
+     - lesser
+     - The example keeps the term in carry-save form in stage 3. No stage was moved in
+       release 1.6: synthesis for the 833 ps clock and the layout's repair closed every
+       register path, the worst a PE accumulator path at +22.2 ps at SS.
+     - the run record Speed 1.6, paths by unit after each run

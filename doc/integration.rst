@@ -2,22 +2,22 @@ Boiro-CGRA integration notes
 ============================
 
 ``boiro_cgra`` is one hardened array: a top level with eight hardened ``boiro_tile``
-instances, delivered as a single block of 295.65 x 149.58 um for a chip that carries
+instances, delivered as a single block of 296.514 x 149.58 um for a chip that carries
 four of them. The chip team places it as a macro, feeds its supplies from the bumps
 directly above it, drives its two clocks and two resets, and times its ports against the
-budgets below. These notes are for release 1.5, which has the RTL of release 1.4 and
-sizes the tile at 58% utilization again: the tile is 60.48 um square and the top 295.65 x
-149.58 um, and the pins of both levels moved along their edges, in the same order
-(section What moved in release 1.5). Release 1.4 made the tile's delay lines circular
+budgets below. These notes are for release 1.6, the SoC's 1.2 GHz grade: the RTL of
+release 1.4, timed and signed off at a core period of 833 ps, which also meets the 909 ps
+of the 1.1 GHz grade (section What the 1.2 GHz grade changes). The tile is 60.75 um
+square and the top 296.514 x 149.58 um. Release 1.4 made the tile's delay lines circular
 buffers (section Power and IR drop) and carries the strobe hold of release 1.3 (section
 Strobes held after a core reset). Every figure here comes from the sign-off runs of the
-working build at commit a633275, which the release run rebuilds from a clean clone (run
-record Release 1.5), unless the text names another run.
+working build at commit 5c49f88, which the release run rebuilds from a clean clone (run
+record Release 1.6), unless the text names another run.
 
 Hand-off set
 ------------
 
-``make handoff`` builds the set of release 1.5 into ``build/handoff/`` from the
+``make handoff`` builds the set of release 1.6 into ``build/handoff/`` from the
 signed-off layouts of both levels and from sign-off's extraction. It
 refuses to run unless both whole sign-off runs passed. ``boiro_cgra/RELEASE`` names the
 release and the sign-off run of the top, and ``MANIFEST.sha256`` lists every file with
@@ -81,7 +81,7 @@ commits.
      -
 
 Modes ``func`` and ``shift`` are the sign-off modes: ``scan_en`` is held at 0 in
-``func`` with ``clk`` at 0.909 ns and ``clk_rp`` at 4.0 ns, and at 1 in ``shift`` with
+``func`` with ``clk`` at 0.833 ns and ``clk_rp`` at 4.0 ns, and at 1 in ``shift`` with
 both clocks at 10 ns. Mode ``scan`` runs both clocks at 10 ns with ``scan_en`` free, so
 that it times the changes of ``scan_en`` between shift and capture. Each timing model is
 written in a session with only its own corner loaded, from the constraints without
@@ -96,7 +96,7 @@ apply to the block's own netlist and SPEF, not to the chip.
 ``make handoff-read`` reads the top's views as the chip team does: the abstract in a
 scratch session of the placer and the timing models in one of the timer, with four
 arrays in a scratch chip netlist (``tests/cases/soc_four_arrays.v``). What it read is in
-the run record Release 1.5.
+the run record Release 1.6.
 
 Outline, pins and layers
 ------------------------
@@ -109,20 +109,21 @@ Outline, pins and layers
      - area (um2)
      - goal in the limits (um2)
    * - ``boiro_tile``
-     - 60.48 x 60.48 (1.4: 61.02 x 61.02)
-     - 3,657.8 (1.4: 3,723.4)
-     - 3,724; the project's own goal 3,658
+     - 60.75 x 60.75 (1.5: 60.48 x 60.48)
+     - 3,690.6 (1.5: 3,657.8)
+     - 3,724; the project's own goal 3,691
    * - ``boiro_cgra``
-     - 295.65 x 149.58 (1.4: 297.378 x 149.58)
-     - 44,223.3 (1.4: 44,481.8)
-     - 44,482; the project's own goal 44,224
+     - 296.514 x 149.58 (1.5: 295.65 x 149.58)
+     - 44,352.6 (1.5: 44,223.3)
+     - 44,482; the project's own goal 44,353
 
 The abstract is of class BLOCK with its origin at the lower left corner. Signal pins
 stand on the edges as below. The pin order in ``boiro_cgra.pins`` gives the position of
 each along its edge, counted from the west or the south end, and names the die that
 the positions belong to. Releases 1.0 to 1.4 kept every pin of both levels where
-release 1.0 had it. Release 1.5 keeps every pin's edge, layer and order and moves the
-positions with the outlines (section What moved in release 1.5).
+release 1.0 had it. Releases 1.5 and 1.6 keep every pin's edge, layer and order and move
+the positions with the outlines (sections What the 1.2 GHz grade changes and What moved
+in release 1.5).
 
 .. list-table::
    :header-rows: 1
@@ -142,7 +143,7 @@ positions with the outlines (section What moved in release 1.5).
    * - north
      - M5
      - 88
-     - ``clk`` (x = 149.964 um), ``clk_rp`` (139.404), ``rst_n``, ``rst_rp_n``,
+     - ``clk`` (x = 150.396 um), ``clk_rp`` (139.788), ``rst_n``, ``rst_rp_n``,
        ``phase_strobe`` and the register port
    * - south
      - M5
@@ -164,7 +165,7 @@ Power and IR drop
 
 VDD and VSS bumps stand on a 50 um grid over the whole die, alternating in both
 directions, and are the block's only feed points. The grid is centred on the die, with
-VDD at the south-west corner: 6 columns at x = 22.825 + 50k um and 3 rows at y = 24.79,
+VDD at the south-west corner: 6 columns at x = 23.257 + 50k um and 3 rows at y = 24.79,
 74.79 and 124.79 um, 9 bumps of each rail. Each bump is modelled as the points of its
 own rail's M9 straps under a 16 um pad, 64 points for each rail. The chip's bump map must
 put the package's bumps on these positions, with these rails.
@@ -176,17 +177,17 @@ put the package's bumps on these positions, with these rails.
      - value
      - source
    * - peak run's power, SS, top with eight tiles
-     - 55.8 mW (each tile 6.65 mW; release 1.4: 55.0 and 6.54 mW, release 1.3: 80.5
-       and 9.72 mW)
-     - sign-off ``power``, window 1,752.1 to 3,613.7 ns of the bench's workload run
+     - 60.9 mW at 1.2 GHz (each tile 7.24 mW; release 1.5 at 1.1 GHz: 55.8 and 6.65
+       mW, release 1.3: 80.5 and 9.72 mW)
+     - sign-off ``power``, window 1,746.4 to 3,452.4 ns of the bench's workload run
    * - drop from the bumps to the tiles' pins, peak run
-     - 0.90% (limit 1.8%)
+     - 0.99% (limit 1.8%)
      - top sign-off ``ir``
    * - drop from a tile's pins to its cells, peak run
-     - 0.15% (limit 0.6%)
+     - 0.18% (limit 0.6%)
      - tile sign-off ``ir``
    * - both levels at 1.25 times the peak run, worst tile placement
-     - VDD 1.30%, VSS 1.21% (limit 3%)
+     - VDD 1.46%, VSS 1.32% (limit 3%)
      - ``make ir-maps``
 
 Release 1.4 cut the array's power by 31%: each tile's operand delay lines write a word
@@ -194,18 +195,20 @@ once into a circular buffer instead of shifting it through 12 stages, which took
 tile from 9.72 to 6.54 mW and the array from 80.5 to 55.0 mW in the same peak window
 (run record Power 1.4). The chip's supply and its budget for the four arrays can count
 on the lower figure. Release 1.5 adds 0.8 mW to the array (0.11 mW a tile, in the
-tiles' clock buffers; run record Area 1.5). The grid keeps its layers, widths and
-pitches, with strap offsets that follow the new outlines.
+tiles' clock buffers; run record Area 1.5). At 1.2 GHz the array takes 9.1% more than
+at 1.1 GHz, as the clock does; a chip that runs the arrays at 1.1 GHz can count on the
+1.5 figures. The grid keeps its layers, widths and pitches, with strap offsets that
+follow the outlines.
 
 The requirement of 3% per rail at 1.25 times the peak run's power is counted from the
-bumps, which are taken as ideal sources. The block takes 1.30% of it on VDD and 1.21% on
-VSS, so 1.70% and 1.79% of the 3% are left. The drop in the package and the chip's
+bumps, which are taken as ideal sources. The block takes 1.46% of it on VDD and 1.32% on
+VSS, so 1.54% and 1.68% of the 3% are left. The drop in the package and the chip's
 supply ahead of the bumps is outside this budget and must be budgeted by the chip.
 
 Clocks
 ------
 
-``clk`` (0.909 ns) and ``clk_rp`` (4.0 ns) enter on the north edge. The two clocks are
+``clk`` (0.833 ns) and ``clk_rp`` (4.0 ns) enter on the north edge. The two clocks are
 asynchronous, and the block's crossings between them are its own. The top's tree takes
 ``clk`` from its pin down to the centre channel and balances the eight tiles' clock pins
 and the top's own registers there.
@@ -218,26 +221,26 @@ and the top's own registers there.
      - top's registers (ps)
      - skew across the array (ps)
    * - SS
-     - 301.8 to 351.1
-     - 301.2 to 339.0
-     - 49.9
+     - 336.0 to 374.3
+     - 334.8 to 372.9
+     - 39.5
    * - FF
-     - 173.2 to 207.6
-     - 169.3 to 198.6
-     - 38.3
+     - 196.7 to 220.2
+     - 193.6 to 213.8
+     - 26.6
 
 The figures are late arrivals from the flat timing of both levels with sign-off's
 parasitics. The skew limit across the array is 100 ps, 30 ps of it inside a tile, whose
-own skew is 21.8 ps. In release 1.5 the top's tree reaches the tiles of logical column
-2, at the east end, 18 to 29 ps after the others, which took the skew across the array
-from 34.5 to 49.9 ps at SS (run record Area 1.5, cause A). The timing model carries the insertion as clock-tree arcs on
+own skew is 23.7 ps. In release 1.6 the tiles of logical column 2 are clocked about 10
+ps after the others at SS (49.9 ps of skew across the array in release 1.5, 39.5 ps now;
+run record Speed 1.6). The timing model carries the insertion as clock-tree arcs on
 ``clk`` and ``clk_rp``, so a timer that propagates clocks into the macro applies it.
 
 The port budgets below count from the mean clock arrival at the block's registers,
-301 to 351 ps after the ``clk`` pin at SS and 169 to 208 ps at FF (table above). The chip balances ``clk``
+334 to 375 ps after the ``clk`` pin at SS and 193 to 221 ps at FF (table above). The chip balances ``clk``
 so that the four arrays' ``clk`` pins see the same arrival, and clocks its own
 registers that exchange data with an array at that array's mean register arrival, not
-at its pin. A register clocked at the array's pin needs 148.1 ps of hold after the edge
+at its pin. A register clocked at the array's pin needs 169.9 ps of hold after the edge
 on ``in_data`` at SS (table below), which it would have to pad with delay cells. Skew
 between the four arrays counts only through the chip's own paths, since the arrays
 share no signal other than clocks, resets and ``scan_en``.
@@ -248,8 +251,8 @@ Resets
 ``rst_n`` (core, ``clk``) and ``rst_rp_n`` (register port, ``clk_rp``) are
 asynchronous and active low. Each enters its own two-stage reset synchronizer, which
 asserts at once and releases on the second edge after the input rises. The block's
-constraints bound each reset from its pin to its synchronizer by one ``clk`` period
-(909 ps) and give it no hold relation. Either reset can be asserted and released alone.
+constraints bound each reset from its pin to its synchronizer by one core period
+(833 ps) and give it no hold relation. Either reset can be asserted and released alone.
 
 .. list-table::
    :header-rows: 1
@@ -361,19 +364,19 @@ Every flip-flop is a scan flip-flop. The chains shift at 100 MHz on both clocks,
      - inverted
    * - 1
      - ``clk``
-     - 99 of the top's registers, then ``u_tile_r0_c1``
-     - 3,269
+     - 103 of the top's registers, then ``u_tile_r0_c1``
+     - 3,273
      - inverted
    * - 2
      - ``clk``
-     - 97 of the top's registers, then ``u_tile_r0_c2``
-     - 3,267
+     - 99 of the top's registers, then ``u_tile_r0_c2``
+     - 3,269
      - inverted
    * - 3
      - ``clk``
-     - 102 of the top's registers, then ``u_tile_r0_c3``
-     - 3,272
-     - not inverted
+     - 103 of the top's registers, then ``u_tile_r0_c3``
+     - 3,273
+     - inverted
    * - 4
      - ``clk``
      - 97 of the top's registers, then ``u_tile_r1_c0``
@@ -381,26 +384,26 @@ Every flip-flop is a scan flip-flop. The chains shift at 100 MHz on both clocks,
      - inverted
    * - 5
      - ``clk``
-     - 97 of the top's registers, then ``u_tile_r1_c1``
-     - 3,267
+     - 95 of the top's registers, then ``u_tile_r1_c1``
+     - 3,265
      - inverted
    * - 6
      - ``clk``
-     - 99 of the top's registers, then ``u_tile_r1_c2``
-     - 3,269
+     - 95 of the top's registers, then ``u_tile_r1_c2``
+     - 3,265
      - inverted
    * - 7
      - ``clk``
-     - 98 of the top's registers, then ``u_tile_r1_c3``
-     - 3,268
-     - not inverted
+     - 97 of the top's registers, then ``u_tile_r1_c3``
+     - 3,267
+     - inverted
    * - 8
      - ``clk_rp``
      - the top's ``clk_rp`` registers
      - 74
      - not inverted
 
-Each chain from 0 to 7 passes through the four chains of its tile, 794, 791, 792 and
+Each chain from 0 to 7 passes through the four chains of its tile, 792, 793, 792 and
 793 flip-flops long, of which the second and the fourth invert. The lengths and
 inversions are those seen in the scan flush of the final netlists (``make
 scan-shift-tile scan-shift-cgra``): a pattern shifted in comes out after exactly that
@@ -411,11 +414,11 @@ top), and the lengths move with each new base, since the chains are stitched by 
 
 ``scan_en`` changes only while both clocks run at the test rate. It has up to 3,000 ps
 of input delay after the mean clock arrival (0.3 of 10 ns) and none at minimum. In mode
-``scan`` it reaches every scan flip-flop and clock gate with +5,921.3 ps of setup slack
-at SS and +26.9 ps of hold slack at FF (flat timing). ``scan_in`` has up to 4,000 ps of
+``scan`` it reaches every scan flip-flop and clock gate with +5,580.7 ps of setup slack
+at SS and +41.3 ps of hold slack at FF (flat timing). ``scan_in`` has up to 4,000 ps of
 input delay and ``scan_out`` up to 4,000 ps of output delay, both 0.4 of the shift
 period. The block is not built for at-speed test: ``scan_en`` must not switch while
-``clk`` runs at 0.909 ns.
+``clk`` runs at its function period.
 
 Spare cells
 -----------
@@ -431,7 +434,7 @@ every cell of the top's own within 40 um.
 ``handoff/boiro_tile.spares`` and ``handoff/boiro_cgra.spares``, written by ``make
 spare-map`` from the final DEFs and copied into the hand-off set, list each spare:
 island, instance, cell, origin in um, orientation, and whether it is free or used with
-its nets. In release 1.5 every spare of both levels is free. A free spare gate's inputs
+its nets. In release 1.6 every spare of both levels is free. A free spare gate's inputs
 are on its island's tie net (``spare_N_tie_lo``) and its output is open. A spare
 flip-flop has ``D`` on the tie net, ``SE`` on ``scan_en`` and ``CLK`` on a leaf of
 ``clk`` below no clock gate, and it stands in a scan chain, so a fix that uses it
@@ -488,7 +491,7 @@ document, section Top-level ports, gives every port.
 The timing model expresses the same paths at the array's pins. With the clocks
 propagated and no external delay, the timer's reading of the models gives:
 
-.. list-table:: Pin timing of the model, ps from the clock edge at the array's pin
+.. list-table:: Pin timing of the model at 833 ps, ps from the clock edge at the array's pin
    :header-rows: 1
 
    * - ports
@@ -497,65 +500,94 @@ propagated and no external delay, the timer's reading of the models gives:
      - FF
    * - ``in_data``
      - latest arrival for the next edge; hold after the edge
-     - 950.3; 148.1
-     - 960.4; 103.0
+     - 890.3; 169.9
+     - 895.0; 119.0
    * - ``in_valid``
      - latest arrival; hold
-     - 905.3; 159.0
-     - 930.9; 102.9
+     - 848.2; 172.0
+     - 867.8; 112.4
    * - ``phase_strobe``
      - latest arrival; hold
-     - 966.1; 136.0
-     - 962.8; 103.7
+     - 844.4; 109.9
+     - 874.9; 96.4
    * - ``rp_req``
      - latest arrival; hold
-     - 3,853.4; 44.9
-     - 3,928.5; 32.0
+     - 3,858.1; 41.1
+     - 3,931.6; 31.6
    * - ``rp_we``, ``rp_addr``, ``rp_wdata``
      - latest arrival; hold, the worst of the three
-     - 3,971.5; 38.7
-     - 3,996.8; 33.2
+     - 3,971.8; 35.0
+     - 3,996.0; 31.7
    * - ``scan_in``
      - latest arrival; hold
-     - 938.6; 173.4
-     - 950.1; 112.4
+     - 855.0; 203.5
+     - 875.4; 133.1
    * - ``out_data``
      - clock to output, latest; earliest
-     - 426.7; 355.0
-     - 235.3; 200.7
+     - 470.1; 413.5
+     - 256.5; 230.4
    * - ``out_valid``
      - clock to output, latest; earliest
-     - 432.8; 385.2
-     - 243.1; 218.7
+     - 469.0; 432.4
+     - 264.2; 246.3
    * - ``rp_ack``, ``rp_rdata``
      - clock to output, latest; earliest
-     - 270.3; 204.2
-     - 139.9; 110.1
+     - 265.7; 200.1
+     - 137.6; 108.1
    * - ``scan_out``
      - clock to output, latest; earliest
-     - 513.6; 312.3
-     - 290.4; 167.4
+     - 556.0; 333.3
+     - 308.9; 175.8
 
-Against release 1.4 the figures moved with the new layouts of both levels, most of all
-with the top's tree, which now clocks the east column's tiles and the egress 18 to 30 ps
-later than the rest (run record Area 1.5, cause A). ``out_valid`` leaves 62.3 ps later
-at SS (432.8 against 370.5 ps) and 34.6 ps later at FF; ``out_data`` 5.9 ps later at SS.
-The inputs may arrive later (``in_data`` 51.8 ps at SS, 950.3 against 898.5 ps) but
-need more hold after the edge at the array's pin: ``in_data`` 21.5 ps more (148.1
-against 126.6 ps), ``in_valid`` 15.6, ``phase_strobe`` 16.7 and ``scan_in`` 22.3 ps more
-at SS, up to 11.4 ps more at FF. ``rp_ack`` and ``rp_rdata`` leave up to 3.5 ps later
-at SS, ``scan_out`` 33.8 ps later, and the register port's inputs need up to 18.4 ps
-more hold at SS. A chip that clocks its registers at the array's mean register arrival,
-as section Clocks asks, meets these holds by that arrival. Every port stays inside its
-budget, which sign-off checks. Release 1.4 gave each ``out_valid`` port its own register, and
-``LANE_STATUS`` takes an equal copy, against 538.3 ps in releases 1.2 and 1.3 and 405.4
-ps in release 1.1.
+The latest arrivals count to the next edge at 833 ps, so against release 1.5 at 909 ps
+they come 76 ps earlier from the period alone: ``in_data`` may arrive until 890.3 ps
+after the edge at SS (1.5: 950.3 ps), ``phase_strobe`` until 844.4 ps (966.1 ps). The
+layout moved the rest. ``out_valid`` leaves 36.2 ps later at SS (469.0 against 432.8
+ps) and ``out_data`` 43.4 ps later (470.1 against 426.7 ps), because the egress
+registers are clocked later in the top's new tree; both stay inside the 410 ps budget
+that sign-off checks, counted from the array's mean register arrival. The inputs need
+more hold at the array's pin: ``in_data`` 21.8 ps more (169.9 against 148.1 ps),
+``in_valid`` 13.0 and ``scan_in`` 30.1 ps more at SS, and ``phase_strobe`` 26.1 ps less.
+A chip that clocks its registers at the array's mean register arrival, as section Clocks
+asks, meets these holds by that arrival. ``rp_ack`` and ``rp_rdata`` leave up to 4.6 ps
+earlier at SS, ``scan_out`` 42.4 ps later. Release 1.4 gave each ``out_valid`` port its
+own register, and ``LANE_STATUS`` takes an equal copy, against 538.3 ps in releases 1.2
+and 1.3 and 405.4 ps in release 1.1.
 
 The reading leaves 16 ports without an arc in mode ``func``: ``scan_en``, held at 0;
 ``rst_n`` and ``rst_rp_n``, which the block bounds by ``set_max_delay`` alone and a
 timing model leaves out; and ``rp_rdata[31:19]``, which no register drives and which
 read 0. The model also leaves out the block's path exceptions that name ``-through`` or
 ``-to`` (the register-port crossings), which can only make it tighter than the block.
+
+What the 1.2 GHz grade changes
+------------------------------
+
+Release 1.6 changes no function: ``rtl/``, ``model/`` and ``tb/`` are those of release
+1.4. For a chip that runs its arrays at 1.2 GHz:
+
+- Views: every timing model, SDC and sign-off figure of the hand-off set is at a core
+  period of 833 ps. The same layout meets 909 ps (1.1 GHz), since the longer period only
+  adds to every setup slack and hold does not depend on it; the chip may time the arrays
+  at either period with these views. That follows from the constraints; no run of
+  release 1.6 at 909 ps was made. The SDC of mode ``func`` keeps the port budgets in
+  ps (365, 410, 320 ps and 2.0 ns), and its crossing and reset bounds are 833 ps.
+- Port timing: the budgets are unchanged in ps. The model's pin timing is given in
+  section Port timing, ``out_valid`` 36.2 ps later at SS than in release 1.5.
+- Power: 60.9 mW for the array in the peak window at 1.2 GHz (7.24 mW a tile), against
+  55.8 mW at 1.1 GHz in release 1.5; the drop maps give 1.46% and 1.32% of the 3% at
+  1.25 times that load.
+- Outline: the synthesis for 833 ps took the tile's scan-inserted cell area from 1,971.9
+  to 1,973.2 um2, one row more at 58%: the tile is 60.75 um square and the top 296.514
+  x 149.58 um (44,352.6 um2, 129.3 um2 more than release 1.5, under the 44,482 um2 that
+  the chip's floorplan holds). With the reading's 20 um between them, four arrays stand
+  2x2 in 633.028 x 339.160 um. The tiles stand at x = 9.072, 81.594, 154.224 and 226.746
+  um and y = 6.48 and 78.57 um.
+- Pins: same edges, layers and order. North pins moved east by 0.336 to 0.48 um
+  (``clk`` to x = 150.396 um), south pins by 0.192 to 0.72 um; east and west pins did
+  not move. The bump grid moved 0.432 um east with the die's centre (x = 23.257 + 50k
+  um), the rows stayed.
+- Scan: every chain's length changed (section Scan).
 
 What moved in release 1.5
 -------------------------
@@ -600,7 +632,7 @@ What was not checked
 - The sample half of the test of the first cycle after a core reset is seen only in the
   model's count, and one tile-level mutant (bit 6 of the active context's reset value)
   cannot be seen at the top's ports.
-- The array has 121,309 placed instances against the plan's estimate of about 205,000.
+- The array has 115,906 placed instances against the plan's estimate of about 205,000.
   The specification's section Size gives the counts.
 - The strobe hold and the circular delay lines were checked in the bench, in gate
   simulation of both levels' netlists, by the equivalence proofs of sign-off and, for

@@ -22,7 +22,7 @@ Top-level ports
      - in
      -
      - north
-     - core clock, 0.909 ns
+     - core clock, 0.833 ns (1.2 GHz; 0.909 ns meets the 1.1 GHz grade)
    * - ``rst_n``
      - 1
      - in

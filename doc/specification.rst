@@ -2,7 +2,7 @@ Boiro-CGRA specification
 ========================
 
 Boiro-CGRA is a 2x4 torus of identical tiles that processes complex samples at
-1.1 GHz in ASAP7. Each tile holds a word switch, four operand delay lines, two
+1.2 GHz in ASAP7, and at 1.1 GHz in the mission's grade. Each tile holds a word switch, four operand delay lines, two
 processing elements (PEs) and a configuration store. The top level holds the west
 ingress, the east egress, a register port on its own clock, the context loader and
 the phase sequencer. There are no macros, so every store is built from flip-flops.
@@ -491,7 +491,7 @@ Clocks
      - domain
    * - ``clk``
      - ``clk``
-     - 0.909 ns
+     - 0.833 ns
      - 10 ns
      - tiles, channels, ingress, egress, loader, sequencer, clk side of the register port
    * - ``clk_rp``
@@ -499,6 +499,15 @@ Clocks
      - 4.0 ns
      - 10 ns
      - clk_rp side of the register port
+
+The core period is 833 ps from release 1.6, the SoC's 1.2 GHz grade; releases 1.0 to
+1.5 were built for 909 ps (1.1 GHz). The 1.1 GHz grade is met by the same layout,
+because 909 ps is the longest period allowed and no other limit moves with the
+grade. The port budgets of the top (ingress 365 ps, egress 410 ps, strobe 320 ps,
+register port 2.0 ns) are the neighbours' times, so they stay fixed in ps at every
+grade. Mode ``shift`` scales the ingress, egress and strobe budgets by its period
+over the core period. The bounds on the register port's four crossings and on the
+two resets (``set_max_delay``) each stand for one core period and follow it.
 
 The two clocks are asynchronous. Setup uncertainty is 27 ps and hold uncertainty 8 ps
 in both modes. Derates are 5% early and late on cells and nets. Setup is closed at SS
@@ -573,8 +582,8 @@ Tile
 ~~~~
 
 The tile is square, sized from its synthesized and scan-inserted cell area at 58%
-utilization in whole rows, rounded up, with a margin of 1.08 um (section Size): 60.48
-um a side from release 1.5, 61.02 um in releases 1.0 to 1.4. The north edge carries ``clk``, ``rst``, the north and south link pins, the
+utilization in whole rows, rounded up, with a margin of 1.08 um (section Size): 60.75
+um a side in release 1.6, 60.48 um in release 1.5, 61.02 um in releases 1.0 to 1.4. The north edge carries ``clk``, ``rst``, the north and south link pins, the
 configuration and swap pins and the scan pins. The east and west edges carry the east
 and west link pins. The switch lies along the north half with its output registers near
 their pins, the delay lines below it and the two PEs in the south half. Signals route on
@@ -628,12 +637,15 @@ and M4 tracks), so that their pins land on the top's tracks in each orientation,
 snapping never widens a channel: the west column and the south row go up from their
 strips, and each next column and the north row down from a full channel. The north
 row is mirrored, so its tiles' M4 pins meet the tracks half a step from the south
-row's, and the centre channel can be 9.72 or 11.88 um wide, not 10.80. With the tile at
+row's, and the centre channel takes only some widths for a given tile (9.72 or 11.88
+um, not 10.80, for the 60.48 um tile). With the tile at
+60.75 um (release 1.6) the column channels are 11.772, 11.88 and 11.772 um, the centre
+channel 11.34 um and the die 296.514 x 149.58 um (44,352.6 um2). With the tile at
 60.48 um (release 1.5) every channel is 11.88 um and the die is 295.65 x 149.58 um
 (44,223.3 um2, a ratio of 1.98); with the 61.02 um tile of releases 1.0 to 1.4 the
 column channels were 11.664, 11.88 and 11.664 um, the centre channel 10.80 um and the
-die 297.378 x 149.58 um (44,481.8 um2). The die's height is the same in both: the
-tiles' 1.08 um less height went to the wider centre channel. ``make top-regions``
+die 297.378 x 149.58 um (44,481.8 um2). The die's height is the same in all three:
+the tiles' change in height went to the centre channel. ``make top-regions``
 reports the strips and channels with the utilization of the top's cells in each.
 
 Link-hop timing
@@ -656,12 +668,16 @@ Every figure includes the 5% late derate.
      - 190 ps
    * - destination tile, input pin through four mux gates to setup
      - 335 ps
-   * - margin
-     - 107 ps
+   * - margin at 833 ps (107 ps at 909 ps)
+     - 31 ps
 
 The tile's link port delays follow from this table, counted from the mean clock arrival
-at the tile's registers. A link input gets 909 - 27 - 335 = 547 ps of maximum input
-delay and a link output 909 - 27 - 125 = 757 ps of maximum output delay.
+at the tile's registers. At 833 ps a link input gets 833 - 27 - 335 = 471 ps of maximum
+input delay and a link output 833 - 27 - 125 = 681 ps of maximum output delay (547 and
+757 ps at 909 ps). The grade of 1.2 GHz takes its 76 ps from the margin alone. In flat
+timing of release 1.6 the worst of the 32 hops keeps +225.8 ps at SS, against +336.4 ps
+in release 1.5 at 909 ps. On 10 hops the top's wire takes 190.1 to 232.5 ps, over its
+share, while the tiles' parts stay far inside theirs (run record Speed 1.6).
 
 For hold, the shortest hop (a 12 um link in the centre channel) must exceed the skew
 between its two registers, the derate and 8 ps of uncertainty. The tile sets a zero
@@ -701,6 +717,10 @@ An ECO, a rebuilt tree or a new speed grade starts from these rules:
   and the output setup keeps +17.8 and +19.1 ps. A rebuilt tree must keep the branch,
   the skew inside the tile within its 30 ps, and the banks' arrival against the mean
   read before routing (``make clock-tile``).
+- Every buffer below the four banks' gates is at least the branch buffer's size
+  (``BUFx8``). At 833 ps the tree builder gave the west bank's leaves ``BUFx4`` with 10
+  and 11 registers each, and once routed that bank was clocked up to 18.2 ps after the
+  mean and the tile's skew was 37.0 ps (run record Speed 1.6).
 - A link input reaches its first register through the switch's four mux gates; a fifth
   gate, or logic ahead of the muxes, comes out of the 335 ps.
 - After any change the tile's whole sign-off and the flat timing across both levels
@@ -904,6 +924,16 @@ rows (58.32 um, 1,080 sites of 0.054 um) and starts at 57.98%; with the margin o
 um the die is 60.48 um square, 3,657.8 um2, 65.6 um2 less than in release 1.4. A later
 change of the netlist resizes the tile, and the floorplan check holds the rule.
 
+Release 1.6 synthesizes the same RTL for the 833 ps clock: 10,215 cells and 3,138
+registers, 1,744.5 um2, against 10,200 cells and 1,743.1 um2 for 909 ps. Its
+scan-inserted cell area of 1,973.2 um2 at 58% needs a side of 58.33 um, 216.03 rows, so
+the core has 217 rows (58.59 um, 1,085 sites) and starts at 57.48%. The die is 60.75 um
+square, 3,690.6 um2, under the ceiling of 3,724 um2 that the chip's floorplan holds for
+the tile. The ceiling allows a scan-inserted cell area of about 2,009 um2 (218 rows at
+58%). The top follows by its formula and snapping: 296.514 x 149.58 um (44,352.6 um2)
+with column channels of 11.772, 11.88 and 11.772 um and a centre channel of 11.34 um,
+under the ceiling of 44,482 um2.
+
 RTL freeze
 ----------
 
@@ -943,3 +973,9 @@ Release 1.5 changes nothing in ``rtl/``, ``model/`` or ``tb/``; they stand as at
 55ea2bb. It is a physical change: the tile's outline is sized at 58% again (section
 Size), and the top's outline, the pin positions of both levels and the grid's strap
 offsets follow from it.
+
+Release 1.6 changes nothing in ``rtl/``, ``model/`` or ``tb/`` either. The 1.2 GHz grade
+was closed by synthesis for the 833 ps clock, the layout's own repair and one change to
+the tile's clock tree (section Link-hop timing), so no stage of the PE's pipeline
+moved and its table stands. The constraints, the design descriptions and the sign-off
+configurations carry the new period (section Clocks).

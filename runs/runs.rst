@@ -395,3 +395,37 @@ before global routing. The record of each run gives its cause and what followed.
      - 0
      - tile 2,264.1; top 782.5 of own cells
      - :doc:`release-1.5`
+   * - release 1.6, first run: the 1.5 RTL with the 833 ps constraints
+     - both
+     - synthesis for 833 ps, placement of the tile and the top, flat timing on ideal
+       clocks; no failing endpoint in any unit
+     - tile +19.6, flat +31.4
+     - 0
+     - tile +2.0, flat +2.2
+     -
+     -
+     - tile 1,744.5 synthesized (217 rows)
+     - :doc:`speed-1.6`
+   * - release 1.6, first routed tile
+     - ``boiro_tile``
+     - GDS; the west link bank's tree leaves came out ``BUFx4``, tile skew 37.0 ps, link
+       outputs up to +18.2 ps after the mean
+     - -16.6 (the flow's reference; link outputs)
+     - -408.7
+     - +5.7
+     - 0
+     - 0
+     -
+     - :doc:`speed-1.6`
+   * - release 1.6, link bank buffers at ``BUFx8``, sign-off of both levels with
+       ``--record``
+     - both
+     - whole sign-off of the tile and the top in the working build of 5c49f88, PASS; own
+       checks pass with the spare maps written again
+     - tile +10.6, top +93.5
+     - 0
+     - tile +5.6, top +17.1
+     - 0
+     - 0
+     - tile 2,189.6; top 809.9 of own cells (dies 3,690.6 and 44,352.6)
+     - :doc:`speed-1.6`
