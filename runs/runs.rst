@@ -429,3 +429,14 @@ before global routing. The record of each run gives its cause and what followed.
      - 0
      - tile 2,189.6; top 809.9 of own cells (dies 3,690.6 and 44,352.6)
      - :doc:`speed-1.6`
+   * - release 1.6, ``make signoff`` and ``--release`` from a clean clone of c97362a
+     - both
+     - whole sign-off of the tile and the top with ``lock``, own checks, release
+       sign-off, hand-off and its reading, PASS; nothing open
+     - tile +10.6, top +93.5
+     - 0
+     - tile +5.6, top +17.1
+     - 0
+     - 0
+     - tile 2,189.6; top 809.9 of own cells
+     - :doc:`release-1.6`
