@@ -63,7 +63,7 @@ The own checks of ``make signoff`` passed on both levels with the figures of the
 record Speed 1.6: flat timing +22.0 ps of setup at SS, +22.3 and +5.6 ps of hold at SS
 and FF, worst hop +225.8 ps, array skew 39.5 ps; IR maps 1.46% and 1.32%; SLVT 5.2% and
 2.5%; spares 11.34 and 38.07 um; the scan flush of every chain. ``make handoff`` built
-the set of release 1.6 (35 files with ``MANIFEST.sha256``), and ``make handoff-read``
+the set of release 1.6 (32 files with ``MANIFEST.sha256``), and ``make handoff-read``
 passed: the abstract 296.514 x 149.580 um against the Makefile's outline, the clocks of
 833 and 4,000 ps taken from the hand-off SDC at both corners, and the pin timing of the
 integration notes, section Port timing.
