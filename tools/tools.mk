@@ -74,3 +74,18 @@ equivalence = set -e; \
     echo "log_file: 'eqcheck.log'"; } > $$work/job.yaml; \
   cd $$work && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
   tail -5 run.log; exit $$status
+
+# The router prints its overflow as GRT-9038 lines, the first routes first and
+# then the pass before its extra rounds. Fails unless both logs hold both lines
+# and they are equal. With no round after the pass, the router then lets clock
+# nets give up their rules (GRT-9039), which the flow's route, going on to its
+# rounds, did not.
+# $(call first_pass_overflow,flow log,own log)
+first_pass_overflow = for log in $(1) $(2); do \
+    [ $$(grep -c '^\[INFO GRT-9038\]' $$log) -ge 2 ] || { echo "FAIL no first-pass overflow lines in $$log"; exit 1; }; \
+  done; \
+  grep -m 2 '^\[INFO GRT-9038\]' $(1) > $(2).flow_overflow; \
+  grep -m 2 '^\[INFO GRT-9038\]' $(2) > $(2).overflow; \
+  if cmp -s $(2).flow_overflow $(2).overflow; then sed 's/^/flow and first pass: /' $(2).overflow; \
+    grep '^\[INFO GRT-9039\]' $(2) | tail -1 | sed 's/^/first pass, at its end: /'; \
+  else echo "FAIL first pass differs from the flow's"; diff $(2).flow_overflow $(2).overflow; exit 1; fi
