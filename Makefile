@@ -209,6 +209,35 @@ clock-tile:
 	  echo "$$stage:"; cat $(TILE_BUILD)/reports/$${stage}_clock.rpt; \
 	done
 
+# Routing congestion of the global router's first pass, before its rounds
+# against overflow. Another build is given by CONGESTION_BUILD, or file by file;
+# a database without a clock tree takes CONGESTION_CLOCK_TREE= and no flow log.
+CONGESTION_BUILD ?= $(TILE_BUILD)
+CONGESTION_RESULTS ?= $(CONGESTION_BUILD)/orfs/results/asap7/boiro_tile/base
+CONGESTION_DB ?= $(CONGESTION_RESULTS)/4_cts.odb
+CONGESTION_STAGE_SDC ?= $(CONGESTION_RESULTS)/4_cts.sdc
+CONGESTION_SDC ?= $(CONGESTION_BUILD)/boiro_tile.sdc
+CONGESTION_FLOW_LOG ?= $(CONGESTION_BUILD)/orfs/logs/asap7/boiro_tile/base/5_1_grt.log
+CONGESTION_CLOCK_TREE ?= 1
+CONGESTION_LABEL ?= $(CONGESTION_DB)
+CONGESTION_OUT ?= $(BUILD)/own/congestion
+.PHONY: congestion-tile
+congestion-tile:
+	@for file in $(CONGESTION_DB) $(CONGESTION_STAGE_SDC) $(CONGESTION_SDC) $(CONGESTION_FLOW_LOG); do \
+	  [ -f $$file ] || { echo "FAIL no $$file"; exit 1; }; \
+	done
+	@mkdir -p $(CONGESTION_OUT)
+	@rm -f $(addprefix $(CONGESTION_OUT)/,congestion.rpt gcells.txt congestion.txt first_pass.log)
+	@DESIGN_DB=$(CONGESTION_DB) STAGE_SDC=$(CONGESTION_STAGE_SDC) SDC=$(CONGESTION_SDC) \
+	  $(if $(CONGESTION_CLOCK_TREE),CLOCK_TREE_BUILT=1) THREADS=$(THREADS) OUT=$(CONGESTION_OUT) \
+	  LIBS='$(strip $(SYNTH_LIBS))' FAST_LIBS='$(strip $(subst _SS_,_FF_,$(SYNTH_LIBS)))' \
+	  $(call layout_script,$(ROOT)/flow/scripts/first_pass_congestion.tcl,$(CONGESTION_OUT)/first_pass.log)
+	@$(if $(CONGESTION_FLOW_LOG),$(call first_pass_overflow,$(CONGESTION_FLOW_LOG),$(CONGESTION_OUT)/first_pass.log), \
+	  echo "no flow log: the first pass is not compared with the flow's")
+	@python3 $(ROOT)/flow/scripts/congestion_cells.py --report $(CONGESTION_OUT)/congestion.rpt \
+	  --gcells $(CONGESTION_OUT)/gcells.txt --log $(CONGESTION_OUT)/first_pass.log \
+	  --label '$(CONGESTION_LABEL)' --out $(CONGESTION_OUT)/congestion.txt
+
 route-timing-tile:
 	@$(call report_timing,$(TILE_BUILD)/final/6_final.odb,route_timing,CLOCK_TREE_BUILT=1 SPEF=$(TILE_BUILD)/final/6_final.spef)
 
