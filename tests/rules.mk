@@ -115,6 +115,10 @@ four-state-probe-case: four-state-probes $(OWN_CELLS)
 # Modes func and shift are sign-off's; mode scan runs both clocks at the test
 # rate with scan_en free, so it times scan_en's changes between shift and
 # capture, which both sign-off modes hold constant.
+# The top's wire on each link bit is measured in a session of the top alone,
+# with the tile's slow view as a macro, because a flat session gives a tile
+# pin the arrival of its net's driver. Mode func at SS holds every link to the
+# specification's 190 ps of wire and 125 ps of clock.
 FLAT_BUILD = $(OWN_BUILD)/flat
 FLAT_SDC = $(CGRA_SDC_FILES)
 FLAT_SS_LIBS = $(strip $(SYNTH_LIBS))
@@ -144,13 +148,20 @@ flat-timing:
 	@$(call flat_level,cgra,$(OWN_CGRA_RUN),$(OWN_CGRA_DBS),$(CGRA_TILE_SLOW_LIB))
 	@propagated=0; grep -q tree $(FLAT_BUILD)/tile.clock && grep -q tree $(FLAT_BUILD)/cgra.clock && propagated=1; \
 	echo "propagated clocks: $$propagated"; \
-	status=0; for mode in func shift scan; do for corner in SS FF; do \
+	status=0; \
+	LIBS='$(FLAT_SS_LIBS) $(CGRA_TILE_SLOW_LIB)' SDC='$(FLAT_SDC)' PROPAGATED=$$propagated \
+	  TOP_NETLIST=$(FLAT_BUILD)/cgra.v TOP_SPEF=$(FLAT_BUILD)/cgra_SS.spef WIRES=$(FLAT_BUILD)/link_wires \
+	  $(call layout_run,$(ROOT)/flow/scripts/link_wires.tcl) > $(FLAT_BUILD)/link_wires.log 2>&1 \
+	  || { grep -h "^FAIL" $(FLAT_BUILD)/link_wires.log || tail -n 2 $(FLAT_BUILD)/link_wires.log; echo "FAIL: link wires, see $(FLAT_BUILD)/link_wires.log"; status=1; }; \
+	grep -h "^link wires:" $(FLAT_BUILD)/link_wires.log; \
+	for mode in func shift scan; do for corner in SS FF; do \
 	  libs='$(FLAT_SS_LIBS)'; [ $$corner = FF ] && libs='$(FLAT_FF_LIBS)'; \
 	  report=$(FLAT_BUILD)/$${mode}_$$corner.rpt; \
 	  MODE=$$mode CORNER=$$corner LIBS="$$libs" SDC='$(FLAT_SDC)' PROPAGATED=$$propagated \
 	  TILE_NETLIST=$(FLAT_BUILD)/tile.v TOP_NETLIST=$(FLAT_BUILD)/cgra.v \
 	  TILE_SPEF=$(FLAT_BUILD)/tile_$$corner.spef TOP_SPEF=$(FLAT_BUILD)/cgra_$$corner.spef REPORT=$$report \
-	  $(call layout_run,$(ROOT)/flow/scripts/flat_timing.tcl) > $(FLAT_BUILD)/$${mode}_$$corner.log 2>&1 || status=1; \
+	  WIRES=$(FLAT_BUILD)/link_wires $(call layout_run,$(ROOT)/flow/scripts/flat_timing.tcl) > $(FLAT_BUILD)/$${mode}_$$corner.log 2>&1 || status=1; \
+	  [ $$mode$$corner != funcSS ] || cat $$report.links 2>/dev/null; \
 	  grep -hE "^(pass|FAIL)" $$report 2>/dev/null | sed "s/^/$$mode $$corner /"; \
 	  grep -q "failures$$" $$report 2>/dev/null || { echo "FAIL: $$mode $$corner did not finish, see $(FLAT_BUILD)/$${mode}_$$corner.log"; status=1; }; \
 	done; done; exit $$status

@@ -85,17 +85,98 @@ if {$mode eq "scan"} {
   }
 }
 
-# link hops: tile output register to tile input register over the top's wires
-proc inside {pin tile} {
-  return [string match "$tile/*" [get_property $pin full_name]]
+# clock arrival at every register of the clk domain, by level
+# The registers are those that the tile's own mean clock arrival counts:
+# rising edge-triggered on clk, without the clock gates.
+proc widen {range value} {
+  if {$range eq ""} {
+    return [list $value $value]
+  }
+  return [list [expr {min([lindex $range 0], $value)}] [expr {max([lindex $range 1], $value)}]]
 }
 
+set groups [concat $tiles top]
+foreach group $groups {
+  set late($group) ""
+  set early($group) ""
+  set late_sum($group) 0.0
+  set early_sum($group) 0.0
+  set count($group) 0
+}
+foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+  set group [lindex [split [get_property $pin full_name] /] 0]
+  if {[lsearch -exact $tiles $group] < 0} {
+    set group top
+  }
+  set late_arrival [get_property $pin arrival_max_rise]
+  set early_arrival [get_property $pin arrival_min_rise]
+  incr count($group)
+  set late($group) [widen $late($group) $late_arrival]
+  set early($group) [widen $early($group) $early_arrival]
+  set late_sum($group) [expr {$late_sum($group) + $late_arrival}]
+  set early_sum($group) [expr {$early_sum($group) + $early_arrival}]
+}
+
+# link wires, one line a bit from the top session with the tile as a macro
+set wire_budget 190
+set clock_budget 125
+set measured [expr {$mode eq "func" && $corner eq "SS"}]
+set link_bits {}
+if {$measured} {
+  if {!$propagated} {
+    verdict 0 "link clock parts not measured: ideal clocks, no clock tree"
+  }
+  set wire_bits 0
+  if {![file readable $::env(WIRES)]} {
+    verdict 0 "no link wires in $::env(WIRES)"
+  } else {
+    set wires [open $::env(WIRES)]
+    while {[gets $wires line] >= 0} {
+      if {[scan $line "%s %s %s %f %s %s" destination source edge wire route extra] != 5
+          || ![regexp {^(u_tile_r\d_c\d/[a-z]+_in)_} $destination -> link_in]
+          || ![regexp {^(u_tile_r\d_c\d/[a-z]+_out)_} $source -> link_out]} {
+        verdict 0 "unparsed link wire line: $line"
+        continue
+      }
+      incr wire_bits
+      dict lappend link_bits $link_in [list $wire [lindex [split $destination /] 1] $source $route]
+    }
+    close $wires
+  }
+  if {$wire_bits != 1056} {
+    verdict 0 "$wire_bits link wires read, not 1056"
+  }
+}
+
+# shared clock path of two tiles, by the clock pins they both fan in from
+proc clock_pessimism {from to} {
+  set from_path [lmap pin [get_fanin -to [get_pins $from/clk] -flat] {get_full_name $pin}]
+  set last ""
+  set pessimism 0.0
+  foreach pin [get_fanin -to [get_pins $to/clk] -flat] {
+    if {[lsearch -exact $from_path [get_full_name $pin]] >= 0
+        && ($last eq "" || [get_property $pin arrival_max_rise] > [get_property $last arrival_max_rise])} {
+      set last $pin
+      set pessimism [expr {[get_property $pin arrival_max_rise] - [get_property $pin arrival_min_rise]}]
+    }
+  }
+  return [list $pessimism [expr {$last eq "" ? "none" : [get_full_name $last]}]]
+}
+
+# link hops: tile output register to tile input register over the top's wires
 set tile_outputs [get_pins -quiet [lmap tile $tiles {string cat $tile "/*_out_*"}]]
-note [format "%-14s %-24s %-5s %8s %8s %7s %7s %7s %7s" source destination end setup hold source wire dest skew]
+note [format "%-22s %-22s %-4s %-17s %6s %6s %7s %7s" source destination end "worst bit" wire clock setup hold]
+if {$measured} {
+  set links [open $::env(REPORT).links w]
+  puts $links [format "%-48s %-17s %6s %6s %7s %7s  %s" link "worst bit" wire clock setup hold "wire path"]
+}
 set hops 0
 set worst_setup ""
 set worst_hold ""
-set over_budget 0
+set worst_wire ""
+set worst_clock ""
+set over_wire 0
+set over_clock 0
 foreach tile $tiles {
   foreach side {north east south west} {
     set inputs [get_pins -quiet $tile/${side}_in_*]
@@ -116,54 +197,91 @@ foreach tile $tiles {
       continue
     }
     incr hops
-
-    # split the setup path at the tile edges
-    set points [get_property $setup_path points]
-    set source_tile [get_property [get_property [get_property $setup_path startpoint] instance] full_name]
-    set source_tile [lindex [split $source_tile /] 0]
-    set source_last ""
-    set destination_first ""
-    foreach point $points {
-      set pin [get_property $point pin]
-      if {[inside $pin $source_tile] && $destination_first eq ""} {
-        set source_last [get_property $point arrival]
-      } elseif {[inside $pin $tile] && $destination_first eq ""} {
-        set destination_first [get_property $point arrival]
-      }
-    }
-    # an ideal clock arrives at 0, though the pins' arrival properties give the network's delay
-    set launch 0
-    set capture 0
-    if {$propagated} {
-      set start_clock [get_pins -quiet "[get_property [get_property [get_property $setup_path startpoint] instance] full_name]/CLK"]
-      if {[llength $start_clock] == 1} {
-        set launch [get_property $start_clock arrival_max_rise]
-      }
-      set capture [get_property [get_property $setup_path endpoint_clock_pin] arrival_min_rise]
-    }
-    set arrival [get_property $setup_path arrival]
-    set required [get_property $setup_path required]
     set setup_slack [get_property $setup_path slack]
     set hold_slack [get_property $hold_path slack]
-    set source_part [expr {$source_last - $launch}]
-    set wire_part [expr {$destination_first - $source_last}]
-    set destination_part [expr {$arrival - $destination_first + $period + $capture - 27 - $required}]
-    set skew_part [expr {$launch - $capture}]
     set end_cell [get_property [get_property [get_property [get_property $setup_path endpoint_clock_pin] instance] liberty_cell] name]
     set end_kind [expr {[string match ICG* $end_cell] ? "gate" : "reg"}]
-    set mark ""
-    if {$mode eq "func" && ($source_part > 125 || $wire_part > 190 || $destination_part > 335 || $skew_part > 125)} {
-      set mark " over budget"
-      incr over_budget
-    }
-    note [format "%-14s %-24s %-5s %8.1f %8.1f %7.1f %7.1f %7.1f %7.1f%s" $source_tile "$tile/${side}_in" $end_kind \
-      $setup_slack $hold_slack $source_part $wire_part $destination_part $skew_part $mark]
+    set source [lindex [split [get_property [get_property [get_property $setup_path startpoint] instance] full_name] /] 0]
     if {$worst_setup eq "" || $setup_slack < $worst_setup} {
       set worst_setup $setup_slack
     }
     if {$worst_hold eq "" || $hold_slack < $worst_hold} {
       set worst_hold $hold_slack
     }
+    if {!$measured} {
+      note [format "%-22s %-22s %-4s %-17s %6s %6s %7.1f %7.1f" $source "$tile/${side}_in" $end_kind - - - \
+        $setup_slack $hold_slack]
+      continue
+    }
+
+    # worst bit of the link's wire
+    if {![dict exists $link_bits $tile/${side}_in]} {
+      verdict 0 "no link wires for $tile/${side}_in"
+      continue
+    }
+    set bits [lsort -real -decreasing -index 0 [dict get $link_bits $tile/${side}_in]]
+    lassign [lindex $bits 0] wire bit source_pin route
+    set source_link [lindex [regexp -inline {^u_tile_r\d_c\d/[a-z]+_out} $source_pin] 0]
+    set source_tile [lindex [split $source_link /] 0]
+    set link "$source_link -> $tile/${side}_in"
+    set over {}
+    foreach item $bits {
+      if {[lindex $item 0] > $wire_budget} {
+        lappend over [format "%s %.1f" [lindex $item 1] [lindex $item 0]]
+      }
+    }
+
+    # clock: the source tile's mean late arrival against the destination's
+    # mean early one, less the pessimism of the clock path they share
+    if {$count($source_tile) == 0 || $count($tile) == 0} {
+      verdict 0 "$link: no register on clk in $source_tile or $tile"
+      continue
+    }
+    lassign [clock_pessimism $source_tile $tile] pessimism shared
+    set late_mean [expr {$late_sum($source_tile) / $count($source_tile)}]
+    set early_mean [expr {$early_sum($tile) / $count($tile)}]
+    set clock [expr {$late_mean - $early_mean - $pessimism}]
+
+    set marks [list [format "clock %.1f - %.1f - %.1f shared to %s" $late_mean $early_mean $pessimism $shared]]
+    if {$route eq "ingress"} {
+      lappend marks "wire through the ingress mux"
+    }
+    if {$wire > $wire_budget} {
+      lappend marks "[llength $over] of [llength $bits] bits over $wire_budget ps"
+      incr over_wire
+    }
+    if {$clock > $clock_budget} {
+      lappend marks "clock over $clock_budget ps"
+      incr over_clock
+    }
+    note [format "%-22s %-22s %-4s %-17s %6.1f %6.1f %7.1f %7.1f %s" $source_link "$tile/${side}_in" $end_kind $bit $wire \
+      $clock $setup_slack $hold_slack [join $marks ", "]]
+    puts $links [format "%-48s %-17s %6.1f %6.1f %7.1f %7.1f  %s" $link $bit $wire $clock $setup_slack $hold_slack $route]
+    if {$wire > $wire_budget} {
+      verdict 0 [format "link wire %s: %s %.1f ps over %d ps, bits over: %s" $link $bit $wire $wire_budget [join $over ", "]]
+    }
+    if {$clock > $clock_budget} {
+      verdict 0 [format "link clock %s: %.1f ps over %d ps (shared to %s)" $link $clock $clock_budget $shared]
+    }
+    if {$source_tile ne $source} {
+      verdict 0 "$link: the worst setup hop starts in $source, not $source_tile"
+    }
+    if {$worst_wire eq "" || $wire > [lindex $worst_wire 0]} {
+      set worst_wire [list $wire "$link $bit"]
+    }
+    if {$worst_clock eq "" || $clock > [lindex $worst_clock 0]} {
+      set worst_clock [list $clock $link]
+    }
+  }
+}
+if {$measured} {
+  close $links
+  if {$worst_wire eq "" || $worst_clock eq ""} {
+    verdict 0 "link wires and clock parts: none measured"
+  } else {
+    verdict [expr {$over_wire == 0 && $over_clock == 0}] [format \
+      "link parts at SS: worst wire %.1f ps (%s), worst clock %.1f ps (%s), links over %d ps wire: %d, over %d ps clock: %d" \
+      {*}$worst_wire {*}$worst_clock $wire_budget $over_wire $clock_budget $over_clock]
   }
 }
 if {$hops > 0} {
@@ -174,44 +292,15 @@ if {$hops > 0} {
   }
   verdict [expr {$worst_setup >= 0}] [format "link hops: %d timed, worst setup slack %.1f ps%s" $hops $worst_setup $budget]
   verdict [expr {$worst_hold >= 0}] [format "link hops: worst hold slack %.1f ps" $worst_hold]
-  if {$mode eq "func"} {
-    note "link hops over a part of the budget: $over_budget (budget source 125, wire 190, destination 335, skew 125 ps)"
-  }
 } elseif {$mode eq "func"} {
   verdict 0 "no link hop was timed"
 }
 
-# clock arrival at every register of the clk domain, by level
-proc widen {range value} {
-  if {$range eq ""} {
-    return [list $value $value]
-  }
-  return [list [expr {min([lindex $range 0], $value)}] [expr {max([lindex $range 1], $value)}]]
-}
-
+# skew across the array
 set skew_limit 100
 if {!$propagated} {
   verdict 0 "clock skew across the array not measured: ideal clocks, no clock tree"
 } else {
-  set groups [concat $tiles top]
-  foreach group $groups {
-    set late($group) ""
-    set early($group) ""
-    set count($group) 0
-  }
-  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
-    if {[string match ICG* [get_property [get_property [get_property $pin instance] liberty_cell] name]]} {
-      continue
-    }
-    set group [lindex [split [get_property $pin full_name] /] 0]
-    if {[lsearch -exact $tiles $group] < 0} {
-      set group top
-    }
-    incr count($group)
-    set late($group) [widen $late($group) [get_property $pin arrival_max_rise]]
-    set early($group) [widen $early($group) [get_property $pin arrival_min_rise]]
-  }
-
   set all_late ""
   set all_early ""
   note [format "%-16s %9s %12s %12s %9s" level registers "late min" "late max" spread]
