@@ -45,6 +45,7 @@ export PLACE_DENSITY       = 0.64
 export GPL_TIMING_DRIVEN   = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TILE_BAND_DENSITY   = 0.64
+export TILE_ROUTING_DEMAND_TARGET = 0.85
 export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW_DIR)/post_global_place.tcl
 
 # spare islands, 4 x 4 over the core, after global placement
