@@ -194,7 +194,21 @@ def table(label, grid, entries, totals):
     for layer in LAYERS:
         resource, demand, percent, overflow = totals[layer]
         lines.append(f"{layer:6} {resource:9d} {demand:9d} {percent:6.2f}% {overflow:9d}")
+    lines += map_lines(columns, rows, any_layer)
     return "\n".join(lines) + "\n"
+
+
+def map_lines(columns, rows, over, bins=10):
+    # gcells over capacity per bin of the core, north row first
+    counts = {}
+    for x, y in over:
+        key = (bins * columns.index(x) // len(columns), bins * rows.index(y) // len(rows))
+        counts[key] = counts.get(key, 0) + 1
+    lines = ["", f"gcells over capacity on any layer, core in {bins} x {bins} bins, north at the top"]
+    for row in reversed(range(bins)):
+        lines.append(" ".join(f"{counts.get((column, row), 0):4d}" if counts.get((column, row)) else "   ."
+                              for column in range(bins)))
+    return lines
 
 
 def main():
