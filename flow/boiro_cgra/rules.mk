@@ -223,3 +223,24 @@ top-regions:
 	@DESIGN_DB=$(CGRA_BUILD)/$(CGRA_REGIONS_STAGE).odb \
 	  $(call layout_script,$(ROOT)/flow/scripts/top_regions.tcl,$(CGRA_BUILD)/reports/$(CGRA_REGIONS_STAGE)_regions.log) && \
 	  grep -E "um2|FAIL" $(CGRA_BUILD)/reports/$(CGRA_REGIONS_STAGE)_regions.log
+
+# Link pins against the tile's port constraints (set_load, set_driving_cell),
+# and the top's wire of every link bit against its share of a hop at SS
+# (specification, section Link-hop timing). Stages: placed, cts, grt, final.
+LINK_WIRE_LIMIT = 190
+CGRA_LINK_STAGE ?= placed
+cgra_link_db = $(if $(filter grt,$(1)),$(CGRA_RESULTS)/5_1_grt.odb,$(CGRA_BUILD)/$(1).odb)
+cgra_link_parasitics = $(if $(filter final,$(1)),$(CGRA_RESULTS)/6_final.spef,$(if $(filter grt,$(1)),global_routing,placement))
+.PHONY: check-links-cgra
+check-links-cgra:
+	@mkdir -p $(CGRA_BUILD)/reports
+	@DESIGN_DB=$(call cgra_link_db,$(CGRA_LINK_STAGE)) SDC=$(CGRA_FLOW_SDC) \
+	  $(if $(filter-out placed,$(CGRA_LINK_STAGE)),CLOCK_TREE_BUILT=1) \
+	  LIBS='$(strip $(SYNTH_LIBS)) $(CGRA_TILE_SLOW_LIB)' \
+	  PARASITICS=$(call cgra_link_parasitics,$(CGRA_LINK_STAGE)) \
+	  TILE_SDC='$(ROOT)/constraints/boiro_tile.sdc $(ROOT)/constraints/boiro_tile_drive.sdc' \
+	  LINK_WIRE_LIMIT=$(LINK_WIRE_LIMIT) REPORT=$(CGRA_BUILD)/reports/$(CGRA_LINK_STAGE)_links.rpt \
+	  $(call layout_run,$(ROOT)/flow/scripts/check_links.tcl) > $(CGRA_BUILD)/reports/$(CGRA_LINK_STAGE)_links.log 2>&1; \
+	  status=$$?; cat $(CGRA_BUILD)/reports/$(CGRA_LINK_STAGE)_links.rpt; \
+	  grep -E "^(pass|FAIL)" $(CGRA_BUILD)/reports/$(CGRA_LINK_STAGE)_links.log || tail -20 $(CGRA_BUILD)/reports/$(CGRA_LINK_STAGE)_links.log; \
+	  exit $$status
