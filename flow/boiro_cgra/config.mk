@@ -89,6 +89,16 @@ export GPL_TIMING_DRIVEN  = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(CGRA_FLOW_DIR)post_global_place.tcl
 
+# link repeaters, after global placement and before the repairs
+# Buffers are chosen by the length of the leg that they drive, up to the
+# given length in um. The drive buffer is the tile's assumed link driver.
+export CGRA_LINK_REPEATERS_TCL = $(CGRA_FLOW_DIR)link_repeaters.tcl
+export CGRA_LINK_BUFFERS  = 30 BUFx4_ASAP7_75t_L 70 BUFx8_ASAP7_75t_L 1000 BUFx12_ASAP7_75t_L
+export CGRA_LINK_DRIVER   = BUFx4_ASAP7_75t_L
+export CGRA_LINK_OFFSET   = 1.8
+export CGRA_LINK_MUX_STEP = 1.0
+export CGRA_LINK_SELECT_BUFFER = BUFx12_ASAP7_75t_L
+
 # spare islands where the channels cross the strips, after global placement
 export SPARES_TCL    = $(CGRA_SCRIPTS)/spares.tcl
 export SPARE_ISLANDS = crossings

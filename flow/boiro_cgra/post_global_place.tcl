@@ -7,5 +7,7 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+source $::env(CGRA_LINK_REPEATERS_TCL)
+
 source $::env(SPARES_TCL)
 spare_islands

@@ -46,7 +46,7 @@ CGRA_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 CGRA_FLOW_FILES = $(ROOT)/flow/boiro_cgra/config.mk $(ROOT)/tools/tools.mk
 CGRA_FLOORPLAN_FILES = $(addprefix $(ROOT)/flow/boiro_cgra/,plan.tcl floorplan.tcl post_floorplan.tcl tiles.tcl guides.tcl \
   pdn.tcl bumps.tcl) $(addprefix $(ROOT)/flow/scripts/,scan_cells.tcl scan_swap.tcl)
-CGRA_PLACE_FILES = $(addprefix $(ROOT)/flow/boiro_cgra/,pins.tcl scan_stitch.tcl post_global_place.tcl) \
+CGRA_PLACE_FILES = $(addprefix $(ROOT)/flow/boiro_cgra/,pins.tcl scan_stitch.tcl post_global_place.tcl link_repeaters.tcl) \
   $(addprefix $(ROOT)/flow/scripts/,scan_stitch.tcl spares.tcl pin_plan.tcl) $(CGRA_PIN_PLAN)
 CGRA_CTS_FILES = $(addprefix $(ROOT)/flow/boiro_cgra/,pre_cts.tcl post_cts.tcl) $(ROOT)/flow/scripts/spares.tcl
 
