@@ -622,11 +622,12 @@ the north edge of every tile faces the centre channel.
      - R180
 
 Channels between tiles are 12 um wide at most. They hold link repeaters and hold
-delay, clock buffers, the channel stages and, at the west end of the centre channel, the
-four ingress muxes. The top's own logic stands in strips at the die's edges next to its
-ports: ingress on the west, egress on the east, register port, loader, sequencer and
-reset synchronizers on the north, scan on the south. A link that spans two pitches passes
-over the middle tile on M6 and M7.
+delay, clock buffers, the channel stages and the four ingress muxes, which stand
+beside the column-0 link inputs that they drive (section Link repeaters). The top's
+own logic stands in strips at the die's edges next to its ports: ingress on the west,
+egress on the east, register port, loader, sequencer and reset synchronizers on the
+north, scan on the south. A link that spans two pitches passes over the middle tile on
+M6 and M7.
 
 The strips are 9 um wide on the west and east, 10 um on the north and 5 um on the south.
 With a square tile of side ``t`` and channels of width ``c``, the die is
@@ -676,14 +677,57 @@ at the tile's registers. At 833 ps a link input gets 833 - 27 - 335 = 471 ps of 
 input delay and a link output 833 - 27 - 125 = 681 ps of maximum output delay (547 and
 757 ps at 909 ps). The grade of 1.2 GHz takes its 76 ps from the margin alone. In flat
 timing of release 1.6 the worst of the 32 hops keeps +225.8 ps at SS, against +336.4 ps
-in release 1.5 at 909 ps. On 10 hops the top's wire takes 190.1 to 232.5 ps, over its
-share, while the tiles' parts stay far inside theirs (run record Speed 1.6).
+in release 1.5 at 909 ps. On 10 hops the top's wire took 190.1 to 232.5 ps, over its
+share, while the tiles' parts stay far inside theirs (run record Speed 1.6). With the
+link repeaters the top's wire of every bit is at most 125.2 ps on the routed top (run
+record Link repeaters).
 
 For hold, the shortest hop (a 12 um link in the centre channel) must exceed the skew
 between its two registers, the derate and 8 ps of uncertainty. The tile sets a zero
 minimum input delay on its link inputs, so it pads no input path. The top closes hold on
 a hop by delay on the link net in a channel, against the tile's timing view. Flat timing
 across the hierarchy checks the sum.
+
+Link repeaters
+~~~~~~~~~~~~~~
+
+Every bit of the 32 links has two repeaters of the top, placed after global placement
+and kept by every later repair (``set_dont_touch``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - repeater
+     - place
+     - cell
+   * - launch
+     - beside the source pin, in the channel or strip that the pin faces
+     - ``BUFx4`` for a leg up to 30 um, ``BUFx8`` up to 70 um, else ``BUFx12``
+   * - drive
+     - beside the destination pin
+     - ``BUFx4``
+
+The launch buffer drives the whole leg, so the source pin sees only its input and a
+short stub. The east and west pins lie near each tile's north edge, so every row link
+passes over one tile. Eight of them, between columns 0 and 3 and between columns 1
+and 2 in each row, have one pin on the west or east strip, and their leg over the
+tile is then driven from the strip. Each column-0 north and south input keeps its
+ingress mux, which is moved beside the drive buffer that it feeds, so the launch buffer
+drives the leg from the other row. Each lane's select and inverse select are driven by
+a buffer beside the register port's select register and one ``BUFx12`` amid the lane's
+33 muxes, with the inverter beside it.
+
+The repeaters, the pin nets, the legs over a tile and the select nets are kept from
+the repairs, which would split them into small buffers in series. The legs in the
+centre channel stay open, so hold repair can pad a short hop there.
+
+Each link pin must see what the tile's sign-off assumed (its ``set_load`` and
+``set_driving_cell``): at most 4 fF of load pins and wire on a link output, and a
+driver at least as strong as ``BUFx4`` on a link input. ``make check-links-cgra``
+checks both and the top's wire of every bit (arrival at the destination pin less the
+arrival at the source pin, at SS with the late derate) against the 190 ps of the
+table, on the placed top (``CGRA_LINK_STAGE=placed``) and on the routed one with the
+flow's extraction (``final``).
 
 What a change to the tile must keep
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

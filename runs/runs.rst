@@ -440,3 +440,14 @@ before global routing. The record of each run gives its cause and what followed.
      - 0
      - tile 2,189.6; top 809.9 of own cells
      - :doc:`release-1.6`
+   * - link repeaters on the 1.6 top, tile views of 1.6
+     - ``boiro_cgra``
+     - detailed route and GDS; sign-off ``slack`` and ``electrical`` PASS, link check
+       passes at every stage (worst wire 125.2 ps)
+     - +171.4 (sign-off)
+     - 0
+     - +18.0
+     - 0
+     - 0
+     - 967.1 of own cells
+     - :doc:`link-repeaters`
