@@ -7,7 +7,9 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
-source $::env(CGRA_LINK_REPEATERS_TCL)
-
 source $::env(SPARES_TCL)
 spare_islands
+
+# after the spares, which join the scan chains and so rewire nets that the
+# repeaters hold
+source $::env(CGRA_LINK_REPEATERS_TCL)
