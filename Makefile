@@ -377,7 +377,7 @@ pin-orders:
 	python3 $(ROOT)/flow/scripts/pin_order.py $(TILE_BUILD)/final/6_final.def boiro_tile > $(ROOT)/handoff/boiro_tile.pins
 	python3 $(ROOT)/flow/scripts/pin_order.py $(CGRA_BUILD)/final.def boiro_cgra > $(ROOT)/handoff/boiro_cgra.pins
 
-# The hand-off set of release 1.6, from the signed-off layouts and sign-off's
+# The hand-off set of release 1.7, from the signed-off layouts and sign-off's
 # extraction: GDS, netlist, SPEF at each corner, SDC by mode (as the timer
 # holds it once the mean clock arrival is resolved), the tile's abstract and
 # timing views, the top's own abstract and timing views (mode func at each
@@ -386,7 +386,7 @@ pin-orders:
 # maps and the spare maps. MANIFEST.sha256 lists every file.
 HANDOFF = $(BUILD)/handoff
 HANDOFF_TILE_RUN = $(BUILD)/signoff/boiro_tile_full
-HANDOFF_RELEASE = 1.6
+HANDOFF_RELEASE = 1.7
 # the top's outline in um as the integration notes give it, which the reading
 # compares with the abstract
 HANDOFF_OUTLINE = 296.514 149.580

@@ -70,15 +70,15 @@ boiro_tile,bench_peak_end_ns,3452.37
 boiro_tile,bench_peak_start_ns,1746.38
 boiro_tile,bench_samples_in_per_cycle,4
 boiro_tile,bench_samples_out_per_cycle,4
-boiro_tile,cell_area_um2,2189.64
+boiro_tile,cell_area_um2,2304.94
 boiro_tile,core_area_um2,3432.79
 boiro_tile,die_area_um2,3690.56
 boiro_tile,excepted_endpoints,0
 boiro_tile,exceptions,2
-boiro_tile,hold_slack_ns,0.005642
+boiro_tile,hold_slack_ns,0.008822
 boiro_tile,period_ns,0.833
-boiro_tile,power_mw,7.23981
-boiro_tile,setup_slack_ns,0.010604
+boiro_tile,power_mw,7.30049
+boiro_tile,setup_slack_ns,0.026063
 boiro_tile,synth_cells,10215
 boiro_tile,timed_endpoints,13060
-boiro_tile,wire_length_um,97273.8
+boiro_tile,wire_length_um,66933.7
