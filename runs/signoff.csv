@@ -7,19 +7,19 @@ boiro_cgra,bench_peak_end_ns,3452.37
 boiro_cgra,bench_peak_start_ns,1746.38
 boiro_cgra,bench_samples_in_per_cycle,4
 boiro_cgra,bench_samples_out_per_cycle,4
-boiro_cgra,cell_area_um2,809.904
+boiro_cgra,cell_area_um2,957.527
 boiro_cgra,core_area_um2,43393.7
 boiro_cgra,die_area_um2,44352.6
 boiro_cgra,excepted_endpoints,296
 boiro_cgra,exceptions,14
-boiro_cgra,hold_slack_ns,0.017084
+boiro_cgra,hold_slack_ns,0.016259
 boiro_cgra,max_delays_ns,0.833
 boiro_cgra,period_ns,0.833
-boiro_cgra,power_mw,60.8988
-boiro_cgra,setup_slack_ns,0.093463
+boiro_cgra,power_mw,62.6026
+boiro_cgra,setup_slack_ns,0.151283
 boiro_cgra,synth_cells,2145
 boiro_cgra,timed_endpoints,6586
-boiro_cgra,wire_length_um,111682
+boiro_cgra,wire_length_um,103336
 boiro_cgra_lane_status,bench_cycles,3999
 boiro_cgra_lane_status,bench_lost_samples,0
 boiro_cgra_lane_status,bench_macs_per_cycle,32
