@@ -212,6 +212,7 @@ clock-tile:
 # Routing congestion of the global router's first pass, before its rounds
 # against overflow. Another build is given by CONGESTION_BUILD, or file by file;
 # a database without a clock tree takes CONGESTION_CLOCK_TREE= and no flow log.
+# It fails over CONGESTION_LIMIT percent of the core's gcells.
 CONGESTION_BUILD ?= $(TILE_BUILD)
 CONGESTION_RESULTS ?= $(CONGESTION_BUILD)/orfs/results/asap7/boiro_tile/base
 CONGESTION_DB ?= $(CONGESTION_RESULTS)/4_cts.odb
@@ -221,6 +222,7 @@ CONGESTION_FLOW_LOG ?= $(CONGESTION_BUILD)/orfs/logs/asap7/boiro_tile/base/5_1_g
 CONGESTION_CLOCK_TREE ?= 1
 CONGESTION_LABEL ?= $(CONGESTION_DB)
 CONGESTION_OUT ?= $(BUILD)/own/congestion
+CONGESTION_LIMIT ?= 1
 .PHONY: congestion-tile
 congestion-tile:
 	@for file in $(CONGESTION_DB) $(CONGESTION_STAGE_SDC) $(CONGESTION_SDC) $(CONGESTION_FLOW_LOG); do \
@@ -236,7 +238,7 @@ congestion-tile:
 	  echo "no flow log: the first pass is not compared with the flow's")
 	@python3 $(ROOT)/flow/scripts/congestion_cells.py --report $(CONGESTION_OUT)/congestion.rpt \
 	  --gcells $(CONGESTION_OUT)/gcells.txt --log $(CONGESTION_OUT)/first_pass.log \
-	  --label '$(CONGESTION_LABEL)' --out $(CONGESTION_OUT)/congestion.txt
+	  --label '$(CONGESTION_LABEL)' --out $(CONGESTION_OUT)/congestion.txt --limit $(CONGESTION_LIMIT)
 
 route-timing-tile:
 	@$(call report_timing,$(TILE_BUILD)/final/6_final.odb,route_timing,CLOCK_TREE_BUILT=1 SPEF=$(TILE_BUILD)/final/6_final.spef)

@@ -6,7 +6,7 @@ OWN_CGRA_RUN ?= $(BUILD)/signoff/boiro_cgra_full
 .PHONY: own-checks scan-shift-tile scan-shift-cgra four-state flat-timing ir-maps ir-maps-case slvt own-netlists
 
 own-checks:
-	@status=0; for check in check-floorplan-tile scan-shift-tile scan-shift-cgra four-state four-state-probe-case flat-timing ir-maps-case ir-maps slvt check-spares cosim-tile cosim-tile-cases power-breakdown power-breakdown-case; do \
+	@status=0; for check in check-floorplan-tile scan-shift-tile scan-shift-cgra four-state four-state-probe-case flat-timing check-links-final congestion-tile ir-maps-case ir-maps slvt check-spares cosim-tile cosim-tile-cases power-breakdown power-breakdown-case; do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAIL: $$check"; status=1; }; \
 	done; exit $$status
 

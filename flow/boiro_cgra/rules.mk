@@ -231,7 +231,11 @@ LINK_WIRE_LIMIT = 190
 CGRA_LINK_STAGE ?= placed
 cgra_link_db = $(if $(filter grt,$(1)),$(CGRA_RESULTS)/5_1_grt.odb,$(CGRA_BUILD)/$(1).odb)
 cgra_link_parasitics = $(if $(filter final,$(1)),$(CGRA_RESULTS)/6_final.spef,$(if $(filter grt,$(1)),global_routing,placement))
-.PHONY: check-links-cgra
+# the routed top's link pins and wires, for the own checks
+.PHONY: check-links-cgra check-links-final
+check-links-final:
+	@$(MAKE) --no-print-directory check-links-cgra CGRA_LINK_STAGE=final
+
 check-links-cgra:
 	@mkdir -p $(CGRA_BUILD)/reports
 	@DESIGN_DB=$(call cgra_link_db,$(CGRA_LINK_STAGE)) SDC=$(CGRA_FLOW_SDC) \

@@ -218,6 +218,7 @@ def main():
     parser.add_argument("--log", required=True)
     parser.add_argument("--label", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--limit", type=float, help="most gcells over capacity on any layer, percent")
     args = parser.parse_args()
     try:
         grid = read_gcells(args.gcells)
@@ -237,6 +238,12 @@ def main():
     print("pass per-layer grid agrees exactly with the report and the router's totals")
     with open(args.out, "w") as file:
         file.write(text)
+    if args.limit is not None:
+        share = float(re.search(r"any of M2 to M5 +\d+ +([\d.]+)%", text).group(1))
+        if share > args.limit:
+            print(f"FAIL {share:.2f}% of the core's gcells over capacity, at most {args.limit:g}%")
+            return 1
+        print(f"pass {share:.2f}% of the core's gcells over capacity, at most {args.limit:g}%")
     return 0
 
 
