@@ -520,3 +520,83 @@ Release 1.6, the 1.2 GHz grade
        release 1.6: synthesis for the 833 ps clock and the layout's repair closed every
        register path, the worst a PE accumulator path at +22.2 ps at SS.
      - the run record Speed 1.6, paths by unit after each run
+
+Release 1.7, routing recovery
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - The hop wire had no definition. The flat timing table took one path per link and
+       counted from the last cell of the source tile to the first of the destination,
+       so the in-tile wires fell into the wire part and a check of it could pass the hop
+       that the record names.
+     - serious
+     - The wire is the late arrival at the destination tile's input pin less that at the
+       source tile's output pin, at SS with the derate, on all 1,056 link nets, timed
+       with the tile as a macro so that both pins are leaf pins; each link reports its
+       worst bit.
+     - ``make flat-timing``, which fails on a wire over 190 ps; it fails on the 1.5 and
+       1.6 builds and passes on 1.7
+   * - W2
+     - The clock part was taken from each path's own clock pins, so a destination clock
+       gate's early clock fell into it, and a legal rebuilt tile could read over its
+       share.
+     - serious
+     - The tiles' shares stay with each tile's sign-off against its mean clock arrival
+       (471 and 681 ps). The clock part of a hop is the source tile's mean late arrival
+       less the destination tile's mean early arrival, less the pessimism of their
+       shared top path, against 125 ps.
+     - ``make flat-timing`` (clock part of every link); sign-off ``slack`` of the tile on
+       its link ports
+   * - W3
+     - The congestion target named no capacity, unit, pass or scope, and two layers at
+       0.9% each in different places would pass a per-layer reading while failing a
+       die-wide one.
+     - serious
+     - The measure is the share of the core's gcells over the router's adjusted capacity
+       on at least one of M2 to M5 at the router's first pass, with each layer's share
+       beside it, from one script that checks its reading against the router's report
+       and totals and fails on a missing or unparsed file.
+     - ``make congestion-tile`` on 6c1a949, c97362a and the 1.7 build
+   * - W4
+     - A flow-only constraint cannot bound the wire: a bound from a tile's output pin is
+       dropped, since the pin is no start point, and one through the pins includes the
+       tile's clock latency and clock to output.
+     - lesser
+     - Repeaters placed and sized by a script of the top's flow are the means; no
+       constraint was added.
+     - ``make check-links-cgra``; the 32-link table of the run record
+   * - W5
+     - Eight links start or end at a pin beside the west or east strip and run about 61
+       um over their own tile, so repeaters only in the crossed channel leave that leg
+       undriven, and the tile pins may see more load or less drive than the tile's
+       sign-off assumed.
+     - lesser
+     - The leg over the tile is driven from the strip beside its pin. Every link output
+       pin carries at most 4 fF and every link input pin is driven by at least a
+       ``BUFx4``; the top's check reports the worst of each and fails beyond.
+     - ``make check-links-cgra`` at placement and on the routed top
+   * - W6
+     - The list of differences between 1.5 and 1.6 left out the layout's repair at 833
+       ps and named the symptom wrongly; demand had moved from horizontal to vertical
+       layers.
+     - lesser
+     - The crossed runs were chosen from the corrected list and judged at global
+       routing. Both releases' placements were congested before the tree; the 217th row,
+       not the netlist, the placer's weights or the repair's period, turned the tree
+       stage's repair from keeping its re-placement to dropping it.
+     - the crossed runs of the run record Routing 1.7
+   * - W7
+     - The routed-wire target of 80,000 um was 0.945 of the 1.6 estimate, not 1.5's
+       ratio plus 6%.
+     - lesser
+     - The target is 0.93 times placement's wire estimate after the tree.
+     - routed wire and estimate in the run record Routing 1.7

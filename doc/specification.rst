@@ -585,9 +585,42 @@ The tile is square, sized from its synthesized and scan-inserted cell area at 58
 utilization in whole rows, rounded up, with a margin of 1.08 um (section Size): 60.75
 um a side in release 1.6, 60.48 um in release 1.5, 61.02 um in releases 1.0 to 1.4. The north edge carries ``clk``, ``rst``, the north and south link pins, the
 configuration and swap pins and the scan pins. The east and west edges carry the east
-and west link pins. The switch lies along the north half with its output registers near
-their pins, the delay lines below it and the two PEs in the south half. Signals route on
-M1 to M5. M6 and above stay free for the top.
+and west link pins. Global placement first puts the switch in a band along the north
+edge, the delay lines in a band below it and the two PEs in the south half. The bands
+are then dropped and the cells placed again from there, aiming at 0.85 of the global
+router's capacity, because the banded placement starts global routing with 15% of the
+gcells over capacity (section Routing). The switch then lies in the middle of the
+north half, each PE in the south half below its two delay lines, and the configuration
+store between them. Signals route on M1 to M5. M6 and above stay free for the top.
+
+Routing
+~~~~~~~
+
+The tile's congestion is measured at the global router's first pass on the clock-tree
+database, before its rounds against overflow: the share of the core's gcells (0.57 um)
+in which demand exceeds the router's adjusted capacity on at least one of M2 to M5,
+with each layer's share beside it (``make congestion-tile``). It must stay at or under
+1%. The routed wire is compared with placement's wire estimate after the clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - gcells over capacity
+     - estimate after the tree (um)
+     - routed wire (um)
+   * - 1.5
+     - 2.80%
+     - 86,107
+     - 75,499
+   * - 1.6
+     - 15.29%
+     - 84,683
+     - 97,274
+   * - 1.7
+     - 0.67%
+     - 56,170
+     - 66,933
 
 Top
 ~~~
@@ -675,12 +708,38 @@ Every figure includes the 5% late derate.
 The tile's link port delays follow from this table, counted from the mean clock arrival
 at the tile's registers. At 833 ps a link input gets 833 - 27 - 335 = 471 ps of maximum
 input delay and a link output 833 - 27 - 125 = 681 ps of maximum output delay (547 and
-757 ps at 909 ps). The grade of 1.2 GHz takes its 76 ps from the margin alone. In flat
-timing of release 1.6 the worst of the 32 hops keeps +225.8 ps at SS, against +336.4 ps
-in release 1.5 at 909 ps. On 10 hops the top's wire took 190.1 to 232.5 ps, over its
-share, while the tiles' parts stay far inside theirs (run record Speed 1.6). With the
-link repeaters the top's wire of every bit is at most 125.2 ps on the routed top (run
-record Link repeaters).
+757 ps at 909 ps). The grade of 1.2 GHz takes its 76 ps from the margin alone.
+
+Each part is measured on its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - measure
+     - check
+   * - source and destination tile
+     - the tile's link output and input delays, 681 and 471 ps at 833 ps, from its mean
+       clock arrival
+     - the tile's sign-off, ``slack`` on its link ports
+   * - top wire
+     - late arrival at the destination tile's input pin less late arrival at the source
+       tile's output pin, at SS with the derate, on each of the 1,056 link nets, timed
+       with the tile as a macro
+     - ``make flat-timing`` (each link's worst bit) and ``make check-links-cgra``
+   * - clock
+     - the source tile's mean late clock arrival less the destination tile's mean early
+       arrival, less the pessimism on their shared top path
+     - ``make flat-timing``
+   * - whole hop
+     - register to register across both tiles and the top, setup and hold at SS and FF
+     - ``make flat-timing``
+
+In release 1.7 the top's wire is 123.2 ps at most (column links in the centre channel
+64 to 84 ps, row links 87 to 97 ps, the column-0 links through the ingress muxes up to
+123.2 ps), the clock part 58.7 ps at most, and the worst hop keeps +334.9 ps of setup at
+SS (run record Routing 1.7). In release 1.6 the same measure read a wire over 190 ps on
+9 links, up to 227.9 ps, and the worst hop kept +225.8 ps.
 
 For hold, the shortest hop (a 12 um link in the centre channel) must exceed the skew
 between its two registers, the derate and 8 ps of uncertainty. The tile sets a zero

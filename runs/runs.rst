@@ -451,3 +451,48 @@ before global routing. The record of each run gives its cause and what followed.
      - 0
      - 967.1 of own cells
      - :doc:`link-repeaters`
+   * - release 1.7, first-pass congestion and link measures on the 1.5 and 1.6 builds
+     - both
+     - measures only: tile 2.80% and 15.29% of gcells over capacity; top wire up to
+       214.3 and 227.9 ps (2 and 9 links over 190 ps)
+     - tile +19.1 / +10.6, top +189.0 / +93.5
+     - 0
+     - tile +7.0 / +5.6
+     - 
+     - 0
+     - 
+     - :doc:`routing-1.7`
+   * - release 1.7, crossed tile runs to the clock tree (909 ps repair, 1.5 netlist, 216
+       rows, 833 ps synthesis held to 909 ps)
+     - ``boiro_tile``
+     - clock tree; judged at global routing's first pass: only the 217th row turns
+       the tree-stage repair's re-placement away
+     -
+     -
+     -
+     - 2.56% to 16.18% of gcells
+     - 
+     - 
+     - :doc:`routing-1.7`
+   * - release 1.7, relaxed tile placement (three tries, then routability target 0.85)
+     - ``boiro_tile``
+     - detailed route and GDS, 0 violations; first pass 0.67% of gcells over capacity
+     - +26.1 (sign-off)
+     - 0
+     - +8.8
+     - 0.67% of gcells at the first pass
+     - 0
+     - 2,304.9
+     - :doc:`routing-1.7`
+   * - release 1.7, link repeaters with the 1.7 tile views, sign-off of both levels with
+       ``--record`` and own checks
+     - both
+     - whole sign-off PASS at both levels (tile 27, top 29, record written); own checks
+       pass; worst link wire 123.2 ps
+     - tile +26.1, top +151.3
+     - 0
+     - tile +8.8, top +16.3
+     - 0
+     - 0
+     - tile 2,304.9; top 957.5 of own cells
+     - :doc:`routing-1.7`
