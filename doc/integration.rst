@@ -5,19 +5,20 @@ Boiro-CGRA integration notes
 instances, delivered as a single block of 296.514 x 149.58 um for a chip that carries
 four of them. The chip team places it as a macro, feeds its supplies from the bumps
 directly above it, drives its two clocks and two resets, and times its ports against the
-budgets below. These notes are for release 1.6, the SoC's 1.2 GHz grade: the RTL of
-release 1.4, timed and signed off at a core period of 833 ps, which also meets the 909 ps
+budgets below. These notes are for release 1.7, the SoC's 1.2 GHz grade: the RTL of
+release 1.4, timed and signed off at a core period of 833 ps, with the layout of release
+1.6 repaired (section What moved in release 1.7), which also meets the 909 ps
 of the 1.1 GHz grade (section What the 1.2 GHz grade changes). The tile is 60.75 um
 square and the top 296.514 x 149.58 um. Release 1.4 made the tile's delay lines circular
 buffers (section Power and IR drop) and carries the strobe hold of release 1.3 (section
 Strobes held after a core reset). Every figure here comes from the sign-off runs of the
-working build at commit 5c49f88, which the release run rebuilds from a clean clone (run
-record Release 1.6), unless the text names another run.
+working build at commit 36f423c, which the release run rebuilds from a clean clone (run
+record Release 1.7), unless the text names another run.
 
 Hand-off set
 ------------
 
-``make handoff`` builds the set of release 1.6 into ``build/handoff/`` from the
+``make handoff`` builds the set of release 1.7 into ``build/handoff/`` from the
 signed-off layouts of both levels and from sign-off's extraction. It
 refuses to run unless both whole sign-off runs passed. ``boiro_cgra/RELEASE`` names the
 release and the sign-off run of the top, and ``MANIFEST.sha256`` lists every file with
@@ -177,14 +178,14 @@ put the package's bumps on these positions, with these rails.
      - value
      - source
    * - peak run's power, SS, top with eight tiles
-     - 60.9 mW at 1.2 GHz (each tile 7.24 mW; release 1.5 at 1.1 GHz: 55.8 and 6.65
-       mW, release 1.3: 80.5 and 9.72 mW)
+     - 62.6 mW at 1.2 GHz (each tile 7.30 mW; release 1.6: 60.9 and 7.24 mW; release
+       1.5 at 1.1 GHz: 55.8 and 6.65 mW, release 1.3: 80.5 and 9.72 mW)
      - sign-off ``power``, window 1,746.4 to 3,452.4 ns of the bench's workload run
    * - drop from the bumps to the tiles' pins, peak run
-     - 0.99% (limit 1.8%)
+     - 1.01% (limit 1.8%)
      - top sign-off ``ir``
    * - drop from a tile's pins to its cells, peak run
-     - 0.18% (limit 0.6%)
+     - 0.16% (limit 0.6%)
      - tile sign-off ``ir``
    * - both levels at 1.25 times the peak run, worst tile placement
      - VDD 1.46%, VSS 1.32% (limit 3%)
@@ -197,7 +198,8 @@ tile from 9.72 to 6.54 mW and the array from 80.5 to 55.0 mW in the same peak wi
 on the lower figure. Release 1.5 adds 0.8 mW to the array (0.11 mW a tile, in the
 tiles' clock buffers; run record Area 1.5). At 1.2 GHz the array takes 9.1% more than
 at 1.1 GHz, as the clock does; a chip that runs the arrays at 1.1 GHz can count on the
-1.5 figures. The grid keeps its layers, widths and pitches, with strap offsets that
+1.5 figures. Release 1.7 adds 1.7 mW to the array, most of it in the top's link
+repeaters (2.3 mW against the placement buffers that they replace). The grid keeps its layers, widths and pitches, with strap offsets that
 follow the outlines.
 
 The requirement of 3% per rail at 1.25 times the peak run's power is counted from the
@@ -221,23 +223,23 @@ and the top's own registers there.
      - top's registers (ps)
      - skew across the array (ps)
    * - SS
-     - 336.0 to 374.3
-     - 334.8 to 372.9
-     - 39.5
+     - 326.6 to 367.4
+     - 319.4 to 353.8
+     - 48.0
    * - FF
-     - 196.7 to 220.2
-     - 193.6 to 213.8
-     - 26.6
+     - 186.2 to 216.6
+     - 183.5 to 205.3
+     - 33.0
 
 The figures are late arrivals from the flat timing of both levels with sign-off's
 parasitics. The skew limit across the array is 100 ps, 30 ps of it inside a tile, whose
-own skew is 23.7 ps. In release 1.6 the tiles of logical column 2 are clocked about 10
-ps after the others at SS (49.9 ps of skew across the array in release 1.5, 39.5 ps now;
-run record Speed 1.6). The timing model carries the insertion as clock-tree arcs on
+own skew is 17.0 ps. In release 1.7 the tiles of logical column 2 are clocked about 20
+ps after those of column 1 at SS (39.5 ps of skew across the array in release 1.6, 48.0
+ps now; run record Routing 1.7). The timing model carries the insertion as clock-tree arcs on
 ``clk`` and ``clk_rp``, so a timer that propagates clocks into the macro applies it.
 
 The port budgets below count from the mean clock arrival at the block's registers,
-334 to 375 ps after the ``clk`` pin at SS and 193 to 221 ps at FF (table above). The chip balances ``clk``
+319 to 368 ps after the ``clk`` pin at SS and 183 to 217 ps at FF (table above). The chip balances ``clk``
 so that the four arrays' ``clk`` pins see the same arrival, and clocks its own
 registers that exchange data with an array at that array's mean register arrival, not
 at its pin. A register clocked at the array's pin needs 169.9 ps of hold after the edge
@@ -359,18 +361,18 @@ Every flip-flop is a scan flip-flop. The chains shift at 100 MHz on both clocks,
      - out
    * - 0
      - ``clk``
-     - 99 of the top's registers, then ``u_tile_r0_c0``
-     - 3,269
+     - 97 of the top's registers, then ``u_tile_r0_c0``
+     - 3,267
      - inverted
    * - 1
      - ``clk``
-     - 103 of the top's registers, then ``u_tile_r0_c1``
-     - 3,273
+     - 101 of the top's registers, then ``u_tile_r0_c1``
+     - 3,271
      - inverted
    * - 2
      - ``clk``
-     - 99 of the top's registers, then ``u_tile_r0_c2``
-     - 3,269
+     - 97 of the top's registers, then ``u_tile_r0_c2``
+     - 3,267
      - inverted
    * - 3
      - ``clk``
@@ -379,8 +381,8 @@ Every flip-flop is a scan flip-flop. The chains shift at 100 MHz on both clocks,
      - inverted
    * - 4
      - ``clk``
-     - 97 of the top's registers, then ``u_tile_r1_c0``
-     - 3,267
+     - 99 of the top's registers, then ``u_tile_r1_c0``
+     - 3,269
      - inverted
    * - 5
      - ``clk``
@@ -389,8 +391,8 @@ Every flip-flop is a scan flip-flop. The chains shift at 100 MHz on both clocks,
      - inverted
    * - 6
      - ``clk``
-     - 95 of the top's registers, then ``u_tile_r1_c2``
-     - 3,265
+     - 99 of the top's registers, then ``u_tile_r1_c2``
+     - 3,269
      - inverted
    * - 7
      - ``clk``
@@ -403,8 +405,8 @@ Every flip-flop is a scan flip-flop. The chains shift at 100 MHz on both clocks,
      - 74
      - not inverted
 
-Each chain from 0 to 7 passes through the four chains of its tile, 792, 793, 792 and
-793 flip-flops long, of which the second and the fourth invert. The lengths and
+Each chain from 0 to 7 passes through the four chains of its tile, 794, 791, 790 and
+795 flip-flops long, of which the second and the fourth invert. The lengths and
 inversions are those seen in the scan flush of the final netlists (``make
 scan-shift-tile scan-shift-cgra``): a pattern shifted in comes out after exactly that
 many cycles, and every flip-flop of a chain takes the chain's clock. The scan
@@ -434,7 +436,7 @@ every cell of the top's own within 40 um.
 ``handoff/boiro_tile.spares`` and ``handoff/boiro_cgra.spares``, written by ``make
 spare-map`` from the final DEFs and copied into the hand-off set, list each spare:
 island, instance, cell, origin in um, orientation, and whether it is free or used with
-its nets. In release 1.6 every spare of both levels is free. A free spare gate's inputs
+its nets. In release 1.7 every spare of both levels is free. A free spare gate's inputs
 are on its island's tie net (``spare_N_tie_lo``) and its output is open. A spare
 flip-flop has ``D`` on the tie net, ``SE`` on ``scan_en`` and ``CLK`` on a leaf of
 ``clk`` below no clock gate, and it stands in a scan chain, so a fix that uses it
@@ -500,65 +502,85 @@ propagated and no external delay, the timer's reading of the models gives:
      - FF
    * - ``in_data``
      - latest arrival for the next edge; hold after the edge
-     - 890.3; 169.9
-     - 895.0; 119.0
+     - 876.5; 162.8
+     - 885.4; 112.0
    * - ``in_valid``
      - latest arrival; hold
-     - 848.2; 172.0
-     - 867.8; 112.4
+     - 859.5; 182.4
+     - 869.6; 115.9
    * - ``phase_strobe``
      - latest arrival; hold
-     - 844.4; 109.9
-     - 874.9; 96.4
+     - 886.4; 137.2
+     - 889.6; 109.9
    * - ``rp_req``
      - latest arrival; hold
-     - 3,858.1; 41.1
-     - 3,931.6; 31.6
+     - 3,859.3; 41.8
+     - 3,930.9; 29.9
    * - ``rp_we``, ``rp_addr``, ``rp_wdata``
      - latest arrival; hold, the worst of the three
-     - 3,971.8; 35.0
-     - 3,996.0; 31.7
+     - 3,968.0; 36.5
+     - 3,995.4; 32.0
    * - ``scan_in``
      - latest arrival; hold
-     - 855.0; 203.5
-     - 875.4; 133.1
+     - 885.7; 185.7
+     - 886.9; 122.4
    * - ``out_data``
      - clock to output, latest; earliest
-     - 470.1; 413.5
-     - 256.5; 230.4
+     - 429.8; 371.7
+     - 239.4; 210.5
    * - ``out_valid``
      - clock to output, latest; earliest
-     - 469.0; 432.4
-     - 264.2; 246.3
+     - 434.2; 415.1
+     - 242.0; 231.7
    * - ``rp_ack``, ``rp_rdata``
      - clock to output, latest; earliest
-     - 265.7; 200.1
-     - 137.6; 108.1
+     - 230.0; 198.1
+     - 122.2; 107.2
    * - ``scan_out``
      - clock to output, latest; earliest
-     - 556.0; 333.3
-     - 308.9; 175.8
+     - 531.2; 323.0
+     - 297.5; 171.5
 
-The latest arrivals count to the next edge at 833 ps, so against release 1.5 at 909 ps
-they come 76 ps earlier from the period alone: ``in_data`` may arrive until 890.3 ps
-after the edge at SS (1.5: 950.3 ps), ``phase_strobe`` until 844.4 ps (966.1 ps). The
-layout moved the rest. ``out_valid`` leaves 36.2 ps later at SS (469.0 against 432.8
-ps) and ``out_data`` 43.4 ps later (470.1 against 426.7 ps), because the egress
-registers are clocked later in the top's new tree; both stay inside the 410 ps budget
-that sign-off checks, counted from the array's mean register arrival. The inputs need
-more hold at the array's pin: ``in_data`` 21.8 ps more (169.9 against 148.1 ps),
-``in_valid`` 13.0 and ``scan_in`` 30.1 ps more at SS, and ``phase_strobe`` 26.1 ps less.
-A chip that clocks its registers at the array's mean register arrival, as section Clocks
-asks, meets these holds by that arrival. ``rp_ack`` and ``rp_rdata`` leave up to 4.6 ps
-earlier at SS, ``scan_out`` 42.4 ps later. Release 1.4 gave each ``out_valid`` port its
-own register, and ``LANE_STATUS`` takes an equal copy, against 538.3 ps in releases 1.2
-and 1.3 and 405.4 ps in release 1.1.
+Against release 1.6 the layout moved these, the budgets not. The top's tree, built
+again, clocks the ingress and egress registers differently against the ``clk`` pin:
+``in_data`` must arrive 13.8 ps earlier at SS (876.5 against 890.3 ps) and needs 7.1 ps
+less hold, ``in_valid`` may come 11.3 ps later and needs 10.4 ps more hold, and
+``phase_strobe`` may come 42.0 ps later and needs 27.3 ps more hold. ``out_valid``
+leaves 34.8 ps and ``out_data`` 40.3 ps earlier at SS (434.2 and 429.8 ps), ``rp_ack``
+and ``rp_rdata`` 35.7 ps earlier, and ``scan_out`` 24.8 ps earlier. A chip that
+clocks its registers at the array's mean register arrival, as section Clocks asks, meets
+these holds by that arrival; sign-off checks the budgets from that mean.
 
 The reading leaves 16 ports without an arc in mode ``func``: ``scan_en``, held at 0;
 ``rst_n`` and ``rst_rp_n``, which the block bounds by ``set_max_delay`` alone and a
 timing model leaves out; and ``rp_rdata[31:19]``, which no register drives and which
 read 0. The model also leaves out the block's path exceptions that name ``-through`` or
 ``-to`` (the register-port crossings), which can only make it tighter than the block.
+
+What moved in release 1.7
+-------------------------
+
+Release 1.7 changes no function and nothing at the block's boundary: ``rtl/``,
+``model/`` and ``tb/`` are those of release 1.4, and the outline, the pins (edges,
+layers, order and positions), the grid, the bumps and the port budgets are those of
+release 1.6. ``boiro_cgra.pins`` and ``boiro_tile.pins`` are unchanged. Inside:
+
+- Tile: the cells are placed again once the placement regions are dropped, so the
+  switch stands in the middle of the north half and each PE below its two delay lines.
+  The tile routes with 31% less wire (66,933 um) and no detours, carries 1,882 hold
+  buffers (784 in 1.6), and its timing views changed with it; its link port delays
+  and the clock-to-output share are the same.
+- Top: every bit of the 32 links has a launch buffer beside its source pin and a
+  ``BUFx4`` beside its destination pin (2,124 repeaters), kept from the repairs. The
+  four ingress muxes stand beside the column-0 tiles' north and south inputs. The top's
+  own cells grew from 7,069 to 7,439.
+- Timing at the ports: the model's pin timing moved as section Port timing gives; the
+  budgets did not.
+- Clocks: the top's tree was built again; the array's skew is 48.0 ps at SS (39.5 in
+  1.6), within the 100 ps.
+- Scan: the tile's four chains are 794, 791, 790 and 795 flip-flops long and the top's
+  chains 3,265 to 3,273 (section Scan); the chip's test program takes the new lengths.
+- Spares: the maps in ``handoff/`` give the new positions; all spares are free.
 
 What the 1.2 GHz grade changes
 ------------------------------
