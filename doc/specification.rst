@@ -583,7 +583,7 @@ Tile
 
 The tile is square, sized from its synthesized and scan-inserted cell area at 58%
 utilization in whole rows, rounded up, with a margin of 1.08 um (section Size): 60.75
-um a side in release 1.6, 60.48 um in release 1.5, 61.02 um in releases 1.0 to 1.4. The north edge carries ``clk``, ``rst``, the north and south link pins, the
+um a side in releases 1.6 and 1.7, 60.48 um in release 1.5, 61.02 um in releases 1.0 to 1.4. The north edge carries ``clk``, ``rst``, the north and south link pins, the
 configuration and swap pins and the scan pins. The east and west edges carry the east
 and west link pins. Global placement first puts the switch in a band along the north
 edge, the delay lines in a band below it and the two PEs in the south half. The bands
@@ -673,7 +673,7 @@ strips, and each next column and the north row down from a full channel. The nor
 row is mirrored, so its tiles' M4 pins meet the tracks half a step from the south
 row's, and the centre channel takes only some widths for a given tile (9.72 or 11.88
 um, not 10.80, for the 60.48 um tile). With the tile at
-60.75 um (release 1.6) the column channels are 11.772, 11.88 and 11.772 um, the centre
+60.75 um (releases 1.6 and 1.7) the column channels are 11.772, 11.88 and 11.772 um, the centre
 channel 11.34 um and the die 296.514 x 149.58 um (44,352.6 um2). With the tile at
 60.48 um (release 1.5) every channel is 11.88 um and the die is 295.65 x 149.58 um
 (44,223.3 um2, a ratio of 1.98); with the 61.02 um tile of releases 1.0 to 1.4 the
