@@ -315,8 +315,23 @@ and on the 1.7 top it passes::
   pass: worst load 1.90 fF on u_tile_r1_c3/west_out_data[18], at most 4 fF (0 pins over)
   pass: weakest driver BUFx4_ASAP7_75t_L on u_tile_r0_c1/west_in_valid, at least BUFx4_ASAP7_75t_L (0 pins weaker)
 
-``make flat-timing`` fails on 1.6 (9 links over, worst 227.9 ps) and on 1.5 (the two
-column-0 ingress links into ``u_tile_r1_c0``, worst 214.3 ps), and passes on 1.7::
+``make flat-timing`` fails on 1.6, on 15 bits of 9 links (ps)::
+
+  u_tile_r0_c0/south_out -> u_tile_r1_c0/north_in  north_in_data[5] 227.9, [4] 220.3
+  u_tile_r1_c2/west_out  -> u_tile_r1_c1/east_in   east_in_data[17] 221.7
+  u_tile_r0_c2/east_out  -> u_tile_r0_c3/west_in   west_in_data[28] 219.5
+  u_tile_r0_c0/north_out -> u_tile_r1_c0/south_in  south_in_data[22] 219.2, [4] 208.2, [5] 207.2, [8] 206.2
+  u_tile_r1_c1/west_out  -> u_tile_r1_c0/east_in   east_in_data[17] 215.7
+  u_tile_r1_c0/north_out -> u_tile_r0_c0/south_in  south_in_data[24] 215.1, [8] 201.3, [4] 191.8
+  u_tile_r0_c2/west_out  -> u_tile_r0_c1/east_in   east_in_data[17] 214.7
+  u_tile_r0_c1/west_out  -> u_tile_r0_c0/east_in   east_in_data[17] 208.5
+  u_tile_r1_c0/south_out -> u_tile_r0_c0/north_in  north_in_data[6] 190.3
+
+It fails on 1.5 on the two column-0 ingress links into ``u_tile_r1_c0`` (north_in_data[5]
+214.3 and [4] 191.0; south_in_data[4] 209.5, [5] 203.7, [6] 202.9 and [21] 191.9). The
+record of 1.6 counted 10 hops over by the old split, which charged the tiles' own wires
+to the top; by the new measure it is 9, among them two that the old split had inside the
+share. It passes on 1.7::
 
   func SS pass: link parts at SS: worst wire 123.2 ps (u_tile_r1_c0/north_out -> u_tile_r0_c0/south_in south_in_data[7]), worst clock 58.7 ps (u_tile_r1_c2/west_out -> u_tile_r1_c1/east_in), links over 190 ps wire: 0, over 125 ps clock: 0
 
