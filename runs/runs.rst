@@ -496,3 +496,14 @@ before global routing. The record of each run gives its cause and what followed.
      - 0
      - tile 2,304.9; top 957.5 of own cells
      - :doc:`routing-1.7`
+   * - release 1.7, ``make signoff`` and ``--release`` from a clean clone of 050f6fa
+     - both
+     - whole sign-off of the tile and the top with ``lock``, own checks, release
+       sign-off, hand-off and its reading, PASS; nothing open
+     - tile +26.1, top +151.3
+     - 0
+     - tile +8.8, top +16.3
+     - 0.67% of gcells at the first pass
+     - 0
+     - tile 2,304.9; top 957.5 of own cells
+     - :doc:`release-1.7`
