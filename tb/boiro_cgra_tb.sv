@@ -1741,6 +1741,39 @@ module boiro_cgra_tb;
     end
   endtask
 
+  // Every active context is zero until the first swap after a reset, so u_tile_r0_c0 loads
+  // no link output while lanes 0 and 1 feed it. Shadow 0 keeps that tile idle and opens a
+  // route from each of its four link outputs to an egress lane, so a word that one of them
+  // loaded before the swap would leave the array.
+  task automatic first_swap_after_reset();
+    write_context(tile_index(0, 1), 0, WORD_SWITCH,
+                  switch_word(SOURCE_IDLE, SOURCE_WEST, SOURCE_IDLE, SOURCE_IDLE, 0, 0, 0, 0));
+    write_context(tile_index(0, 3), 0, WORD_SWITCH,
+                  switch_word(SOURCE_IDLE, SOURCE_IDLE, SOURCE_IDLE, SOURCE_EAST, 0, 0, 0, 0));
+    write_context(tile_index(0, 2), 0, WORD_SWITCH,
+                  switch_word(SOURCE_WEST, SOURCE_IDLE, SOURCE_EAST, SOURCE_IDLE, 0, 0, 0, 0));
+    write_context(tile_index(1, 0), 0, WORD_SWITCH,
+                  switch_word(SOURCE_IDLE, SOURCE_NORTH, SOURCE_IDLE, SOURCE_SOUTH, 0, 0, 0, 0));
+    write_context(tile_index(1, 1), 0, WORD_SWITCH,
+                  switch_word(SOURCE_IDLE, SOURCE_WEST, SOURCE_IDLE, SOURCE_IDLE, 0, 0, 0, 0));
+    write_context(tile_index(1, 3), 0, WORD_SWITCH,
+                  switch_word(SOURCE_IDLE, SOURCE_IDLE, SOURCE_IDLE, SOURCE_EAST, 0, 0, 0, 0));
+    write_context(tile_index(1, 2), 0, WORD_SWITCH,
+                  switch_word(SOURCE_WEST, SOURCE_IDLE, SOURCE_EAST, SOURCE_IDLE, 0, 0, 0, 0));
+    write_register(ADDR_LANE_CONTROL, lane_control(4'b0011, 4'hf));
+    write_register(ADDR_SEQUENCE, 32'h0);
+    traffic_mode = TRAFFIC_RANDOM;
+    lane_percent = '{100, 100, 0, 0};
+    forbidden_lanes = 4'hf;
+    core_cycles(20);
+    strobe_soon();
+    core_cycles(40);
+    check(status_count == 1, $sformatf("first swap after reset: bench counted %0d strobes", status_count));
+    forbidden_lanes = 4'h0;
+    traffic_mode = TRAFFIC_IDLE;
+    core_cycles(10);
+  endtask
+
   task automatic test_first_cycle();
     logic [1:0] steps[8];
     longint earlier;
@@ -1750,6 +1783,8 @@ module boiro_cgra_tb;
     bit pending_done;
     int strobes;
     int first_strobe;
+
+    first_swap_after_reset();
 
     for (int probe = 0; probe < 2; probe++) begin
       offset = 4 + probe;
