@@ -272,7 +272,8 @@ constraints bound each reset from its pin to its synchronizer by one core period
      - contexts, PEs, links, ``LANE_CONTROL``, ``SEQUENCE``, ``STATUS``,
        ``LANE_STATUS``, the strobe hold; an access in progress stops
    * - ``rst_rp_n``
-     - the ``clk_rp`` side is reset at once
+     - the ``clk_rp`` side is reset at the first ``clk_rp`` edge after it falls, and
+       ``rp_ack`` keeps its value until then; ``clk_rp`` must run while it is low
      - with ``P0`` the first ``clk_rp`` edge at which the synchronizer samples it high,
        a request is first taken at ``P0 + 2``
      - the ``clk_rp`` side of the register port; ``rp_ack`` is low
@@ -416,8 +417,8 @@ top), and the lengths move with each new base, since the chains are stitched by 
 
 ``scan_en`` changes only while both clocks run at the test rate. It has up to 3,000 ps
 of input delay after the mean clock arrival (0.3 of 10 ns) and none at minimum. In mode
-``scan`` it reaches every scan flip-flop and clock gate with +5,580.7 ps of setup slack
-at SS and +41.3 ps of hold slack at FF (flat timing). ``scan_in`` has up to 4,000 ps of
+``scan`` it reaches every scan flip-flop and clock gate with +6,024.3 ps of setup slack
+at SS and +26.8 ps of hold slack at FF (flat timing). ``scan_in`` has up to 4,000 ps of
 input delay and ``scan_out`` up to 4,000 ps of output delay, both 0.4 of the shift
 period. The block is not built for at-speed test: ``scan_en`` must not switch while
 ``clk`` runs at its function period.
@@ -654,7 +655,7 @@ What was not checked
 - The sample half of the test of the first cycle after a core reset is seen only in the
   model's count, and one tile-level mutant (bit 6 of the active context's reset value)
   cannot be seen at the top's ports.
-- The array has 115,906 placed instances against the plan's estimate of about 205,000.
+- The array has 125,804 placed instances against the plan's estimate of about 205,000.
   The specification's section Size gives the counts.
 - The strobe hold and the circular delay lines were checked in the bench, in gate
   simulation of both levels' netlists, by the equivalence proofs of sign-off and, for

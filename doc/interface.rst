@@ -64,7 +64,8 @@ Top-level ports
      - in
      -
      - north
-     - register-port clock, 4.0 ns, asynchronous to ``clk``
+     - register-port clock, 4.0 ns or longer, and its cycles may vary; asynchronous to
+       ``clk``
    * - ``rst_rp_n``
      - 1
      - in
@@ -153,7 +154,8 @@ raise it again for the next access once ``rp_ack`` is low. ``rp_rdata`` is valid
 is raised while ``rp_ack`` is still high from the previous access breaks the handshake,
 and the outcome is undefined.
 
-Every access is served exactly once, in the order of the requests.
+Every access is served exactly once, in the order of the requests. ``clk_rp`` may stop
+while ``rp_req`` and ``rp_ack`` are low.
 
 Register map
 ~~~~~~~~~~~~
@@ -486,7 +488,8 @@ Collisions
    * - register-port reset after the core started a write
      - the write takes effect with the requester's own address and data
    * - register-port reset before the core started an access
-     - the access is lost; no partial write takes place
+     - performed whole if the core starts it by the second ``clk`` edge after the first
+       ``clk_rp`` edge of the reset, lost otherwise; no partial write takes place
    * - request raised at the first ``clk_rp`` edge after the register-port reset
      - taken once the core's acknowledge from before the reset has cleared
    * - samples taken at ``E0 + 5`` (release 1.1)
@@ -500,7 +503,7 @@ Collisions
      - set after ``P``, 0 after ``P + 1``
    * - core reset while lanes carry data
      - ``LANE_STATUS`` is 0 from the first edge in reset to ``E0 + 5``; a read shows only
-       the lanes that took samples from ``E0 + 5`` on, one edge or more before the read
+       the lanes that took samples from ``E0 + 5`` on, two edges or more before the read
        is performed
    * - register-port reset while lanes carry data
      - ``LANE_STATUS`` keeps its bits, and the first access after the reset returns them

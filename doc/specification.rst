@@ -571,9 +571,12 @@ Register-port reset
 Behind its ``reset_sync`` the ``clk_rp`` side takes its reset directly. Let ``P0`` be
 the first ``clk_rp`` edge at which the ``reset_sync`` samples ``rst_rp_n`` high. The
 side operates from ``P0 + 2``, and a request is first taken there if the synchronized
-acknowledge is low. While the side is in reset no request is taken and ``rp_ack`` is
-low. A write that the core has already started completes, with the requester's own
-address and data. One that it has not started is lost.
+acknowledge is low. The ``clk_rp`` side takes the reset at the first ``clk_rp`` edge
+after ``rst_rp_n`` falls, so ``clk_rp`` must run while ``rst_rp_n`` is low. Until that
+edge ``rp_ack`` and the request level keep their values, and no request is taken. From
+that edge until ``P0 + 2``, ``rp_ack`` is low. An access that the core starts by the
+second ``clk`` edge after that ``clk_rp`` edge is performed whole, with the requester's
+own address and data. One that it has not started by then is lost.
 
 Floorplan
 ---------
