@@ -653,8 +653,7 @@ What was not checked
 - The scan flush checks the lengths and inversions of the chains and the clock of each
   flip-flop in them. No ATPG was run, and no fault coverage is given.
 - The sample half of the test of the first cycle after a core reset is seen only in the
-  model's count, and one tile-level mutant (bit 6 of the active context's reset value)
-  cannot be seen at the top's ports.
+  model's count.
 - The array has 125,804 placed instances against the plan's estimate of about 205,000.
   The specification's section Size gives the counts.
 - The strobe hold and the circular delay lines were checked in the bench, in gate
