@@ -55,6 +55,8 @@ Three mutants survived. Each inverts the value that a register takes in reset.
   output of ``u_tile_r0_c0`` take its north input until the first swap. That output
   reaches only ``u_tile_r1_c0``, whose context is idle until the same swap replaces
   both, so no input sequence at the top's ports shows it. It stays a listed survivor.
+  (That reason was false: the word that the output loads at the swap edge leaves on an
+  egress lane; run record First swap after reset.)
 
 The resets run was extended for the first two. It now leaves unwritten, after a
 reset, the route word that each column took last before it, and accumulates with

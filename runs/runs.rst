@@ -507,3 +507,16 @@ before global routing. The record of each run gives its cause and what followed.
      - 0
      - tile 2,304.9; top 957.5 of own cells
      - :doc:`release-1.7`
+   * - locked bench with the first swap after a reset (367ce5f), function checks and
+       ``make signoff`` on the 1.7 layouts rebuilt
+     - both
+     - whole sign-off PASS at both levels (tile 28, top 30), record unchanged; mutants
+       30 of 30 and 20 of 20 at both levels, the tile's listed survivor caught in
+       ``first_cycle``; own checks pass
+     - tile +26.1, top +151.3
+     - 0
+     - tile +8.8, top +16.3
+     - 0.67% of gcells at the first pass
+     - 0
+     - tile 2,304.9; top 957.5 of own cells
+     - :doc:`first-swap`
