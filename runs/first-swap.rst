@@ -92,6 +92,14 @@ the release 1.7 figures: tile setup +26.1 ps and hold +8.8 ps, wire 66,933.7 um,
 The own checks passed. ``bench_cycles`` stays 4,168 (the workload run), with 1,657 to
 16,160 over the runs.
 
+CI trial
+--------
+
+``.ci/run`` on a clean clone of fa8212c, beside the locked files, under ``env -i`` with
+only ``PATH`` set, passed in 558 s (9 min 18 s) with nothing else running: function
+checks at both levels (tile mutants 423 s, top 556 s), the tile's placement and its
+checks, the early sign-off of both levels and the co-simulation with its cases.
+
 Release commits and the lock
 ----------------------------
 
