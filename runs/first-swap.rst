@@ -1,5 +1,5 @@
 First swap after reset: the locked bench at both levels
-======================================================
+=======================================================
 
 The locked testbench gained a case in run ``first_cycle`` (commit 367ce5f, the file
 equal to the locked copy). This record gives the sign-off runs on it. Nothing in
